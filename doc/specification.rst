@@ -243,7 +243,10 @@ no swap happens. Processing that is already running finishes.
 The process command (CONTROL.PROCESS) runs the correlation pass, transform and
 readout on the set given by CONTROL.SET, as loaded through the data window,
 with the current settings and the current RECORD_COUNT in the headers. It is
-accepted only while RUN is 0 and processing is idle.
+accepted only while RUN is 0 and processing is idle. The averager then takes
+the other set, so that a record started while the command runs never writes
+the set in processing. Words that arrive while RUN is 0 are forwarded by the
+aligner and never written into a set.
 
 Settings
 --------
@@ -521,12 +524,13 @@ is idle.
 ``avg_valid``, ``avg_data[63:0]`` (stage 5) out to the averager;
 ``aln_valid``, ``aln_data`` out.
 
-``soria_sequencer``: ``in_valid``; ``run``, ``process``, ``process_set``,
-``apply`` from the registers; ``periods[15:0]`` (P-1) of the record settings;
+``soria_sequencer``: ``in_valid``; ``run``, ``process``, ``process_set``
+from the registers (the registers load the record settings on
+``settings_load`` or a legal apply command themselves); ``periods[15:0]`` (P-1) of the record settings;
 out ``settings_load`` (copy shadows into record settings) and ``proc_load``
 (copy record settings into processing registers); word tags aligned with
-stage 5: ``tag_first``, ``tag_last``, ``tag_pair[8:0]``, ``tag_accumulate``,
-``tag_set``; ``record_done`` in from the averager; ``proc_set``,
+stage 5: ``tag_record`` (the word belongs to a record), ``tag_first``,
+``tag_last``, ``tag_pair[8:0]``, ``tag_accumulate``, ``tag_set``; ``record_done`` in from the averager; ``proc_set``,
 ``proc_busy``, ``averaging``, ``avg_set``; ``corr_start``/``corr_done``,
 ``xform_start``/``xform_done``, ``tone_start``/``tone_done``,
 ``corr_enable``, ``xform_enable``, ``tone_enable`` (clock gate enables);

@@ -227,6 +227,7 @@ module soria_mdr #(
   );
 
   // record control
+  logic       tag_record;
   logic       tag_first;
   logic       tag_last;
   logic       tag_accumulate;
@@ -251,6 +252,7 @@ module soria_mdr #(
     .periods        (periods),
     .settings_load  (settings_load),
     .proc_load      (proc_load),
+    .tag_record     (tag_record),
     .tag_first      (tag_first),
     .tag_last       (tag_last),
     .tag_accumulate (tag_accumulate),
@@ -292,6 +294,7 @@ module soria_mdr #(
     .rst            (rst),
     .avg_valid      (avg_valid),
     .avg_data       (avg_data),
+    .tag_record     (tag_record),
     .tag_first      (tag_first),
     .tag_last       (tag_last),
     .tag_accumulate (tag_accumulate),

@@ -1,0 +1,192 @@
+Design review
+=============
+
+The plan was reviewed before the RTL was written, by readers who had only the
+requirements and the plan and worked concrete cases through it. A second
+reading of the plan added cases S1 to S5. Each row gives the failing case, its
+severity, the fix now in the design, and the test or run that covers it. The
+status column says what has been run; a test that is written but failing is
+listed as a miss in ``tb/pending``.
+
+Findings of the first review
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - The macros have no write mask. Writing a tone's gain at 0x082C after
+       its bin at 0x0828 drives all 64 bits and overwrites the bin, so the
+       tone is read out at the wrong bin. A data-window write of one sample
+       clears its neighbour the same way.
+     - serious
+     - A low-word write is held in a register, and the high-word write
+       commits both halves in one memory cycle. The order and its outcome
+       are stated in the interface document.
+     - bench run ``tables``: a tone entry written in each order during a
+       readout, read back, and its bin checked in the next header; one lane
+       of a data word written and the other read.
+   * - R2
+     - The aligner's coefficients acted at once while the rotation waited for
+       the record start, so a delay change split a record between two
+       alignments, and moving a unity tap across two register words zeroed
+       about 30 aligned samples.
+     - serious
+     - Every record setting, the coefficients included, goes into shadow
+       registers that load together between records, or through the apply
+       command while averaging is stopped.
+     - bench run ``settings``: rotation and taps changed in mid-record;
+       records k and k+1 each match the model at one delay, and every
+       aligned sample uses either the old or the new taps.
+   * - R3
+     - A gated unit whose gate is closed misses the synchronous reset: a
+       20-cycle ``rst_n`` pulse leaves the correlator's sums and pass state,
+       and random power-up state survives in the transform.
+     - serious
+     - Every clock gate's enable includes the synchronized clk reset.
+     - bench run ``resets`` (reset while the correlator is idle, sums read
+       0); signoff's gate-level simulation from random starts; the
+       four-state reset simulation.
+   * - R4
+     - With each bridge half also reset by the other side's reset, a read
+       can complete with OKAY and data 0 after a ``rst_n`` fall, and a short
+       ``rst_n`` pulse can make the clk half execute the last request again.
+     - serious
+     - The toggles, held request and read data are reset only by
+       ``hresetn``, synchronized in hclk and passed on to clk; while clk is
+       in reset the clk half answers each request with an error flag.
+     - bench run ``resets``: the fall of ``rst_n`` swept from 0 to 12 ns
+       after the acknowledge of a read; a 2 ns ``rst_n`` pulse between
+       transfers.
+   * - R5
+     - Full-scale averages (reference -32,768, test +32,767 over 65,536
+       periods) give a residual at bin 0 of 4,294,901,760, which wraps to
+       -65,536 in 32 bits.
+     - serious
+     - The bin separation and the residual saturate to 32 bits, in the RTL
+       and in the model.
+     - bench run ``transform``: full-scale sums loaded through the data
+       window and processed; saturated results expected.
+   * - R6
+     - M2 and M8 are both horizontal, so via stacks from the rails land only
+       under straps of their own net and most rows keep one rail
+       unconnected.
+     - serious
+     - Via stacks from the M2 rails and from the SRAMs' M4 supply pins up to
+       each crossing vertical M9 strap of the same net; M8 joins the M9
+       straps.
+     - ``check_power_grid`` on VDD and VSS after the grid stage; signoff's
+       grid and ir checks.
+   * - R7
+     - With the macros from x = 62 um, the middle of the die lies inside a
+       macro in both rows, so most repeater registers would have their slice
+       sites over a macro.
+     - serious
+     - The repeater column stands in the pin-channel column nearest the
+       middle, where rows run the full height.
+     - the slice distance report at placement; ``check_placement``.
+   * - R8
+     - A core sized from the synthesized area reads about 56% at first
+       placement, because scan replacement and taps add area.
+     - minor
+     - The 54% is measured on the first placed database, and the core is
+       sized from the synthesized area plus those increments.
+     - the floorplan check on the placed database.
+   * - R9
+     - A table access that stalls a unit for a cycle loses the word that a
+       macro read in the cycle before, since read data is valid for one
+       cycle only.
+     - minor
+     - The transform and tone unit never stall between a read and its use:
+       table accesses are served in gaps of their issue. The tone unit, which
+       ``res_ready`` can hold, keeps each macro's last read word in a second
+       register.
+     - bench run ``tables``: table accesses throughout a transform and a
+       readout, results bit-exact.
+   * - R10
+     - Firmware reads the sums one word at a time and meets the end of a pass
+       in about 4% of reads, mixing two passes.
+     - minor
+     - The sums are copied with a pass count at the end of each pass, and the
+       copy is frozen from the read of CORR_PASS to the read of the last sum
+       (see S2).
+     - bench run ``correlator``: sums read across the end of a pass all come
+       from one pass count.
+   * - R11
+     - The plan stated the sample layout for the result bus too, which
+       carries result beats.
+     - minor
+     - The sample word is stated for ``adc_data`` and ``aln_data`` only, and
+       the result beats have their own table in the interface document.
+     - the testbench's result checker, written from the interface document.
+
+Cases of the second reading
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - S1
+     - New settings loaded at a record start reached the processing chain
+       while it still worked on the previous record: a new shift applied to
+       old sums, and a tone count changed in mid-readout after an overrun.
+     - serious
+     - At a swap the completed record's lag window, shift and tone count are
+       copied into processing registers, before the record settings take
+       new values. The apply command is refused with ERROR while processing
+       runs.
+     - bench run ``settings``: period count and shift written during record
+       N act on record N+1 and its processing only; a tone count written in
+       a readout does not change it.
+   * - S2
+     - The copy of the sums at the end of a pass only hid a pass in
+       progress. A copy landing between two of the eight separate bus reads
+       still mixed two passes.
+     - minor
+     - Reading CORR_PASS freezes the copy and reading the last sum releases
+       it; a pass that ends in between updates the copy at the release.
+     - bench run ``correlator``: CORR_PASS read, a pass ended, the sums read.
+   * - S3
+     - A one-cycle stall of the transform for a twiddle-table access moved
+       its reads by one cycle, so a read met a write in the same
+       single-port macro, or a write landed an even number of cycles after
+       its read.
+     - serious
+     - The transform serves a twiddle-table access in a gap of two cycles in
+       its issue, with the writes in flight completing normally, so later
+       reads keep their parity.
+     - bench run ``tables``: twiddle-table accesses during a transform,
+       results bit-exact; the memory's assertion of one access per macro
+       per cycle.
+   * - S4
+     - The first AHB transfer after ``hresetn`` rises met a slave still held
+       in its synchronized reset: the address phase was dropped and the data
+       phase completed with OKAY.
+     - serious
+     - The address-phase registers are not reset, and a transfer captured
+       during the synchronized reset waits with ``hreadyout`` low until the
+       reset ends, then executes.
+     - bench run ``resets``: a write in the first hclk cycle after
+       ``hresetn`` rises, read back.
+   * - S5
+     - A new lag window waited for the record start while its clear acted at
+       once, so a pass could publish the sum of two windows, or repeat the
+       old window under a new pass count.
+     - minor
+     - The sums are cleared automatically when a pass uses a start lag other
+       than the last pass's, and CORR_PASS reports the start lag that the
+       pass used.
+     - bench run ``correlator``: a new start lag gives that window's sums
+       alone, with its lag in CORR_PASS.
