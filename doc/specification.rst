@@ -524,7 +524,7 @@ is idle.
 ``avg_valid``, ``avg_data[63:0]`` (stage 5) out to the averager;
 ``aln_valid``, ``aln_data`` out.
 
-``soria_sequencer``: ``in_valid``; ``run``, ``process``, ``process_set``
+``soria_sequencer``: ``in_valid``; ``run``, ``process_command``, ``process_set``
 from the registers (the registers load the record settings on
 ``settings_load`` or a legal apply command themselves); ``periods[15:0]`` (P-1) of the record settings;
 out ``settings_load`` (copy shadows into record settings) and ``proc_load``

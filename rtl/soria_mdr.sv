@@ -97,7 +97,7 @@ module soria_mdr #(
 
   // configuration and status
   logic                 run;
-  logic                 process;
+  logic                 process_command;
   logic                 process_set;
   logic                 settings_load;
   logic                 proc_load;
@@ -160,7 +160,7 @@ module soria_mdr #(
     .response_rdata      (response_rdata),
     .response_error      (response_error),
     .run                 (run),
-    .process             (process),
+    .process_command     (process_command),
     .process_set         (process_set),
     .settings_load       (settings_load),
     .proc_load           (proc_load),
@@ -247,7 +247,7 @@ module soria_mdr #(
     .rst            (rst),
     .in_valid       (in_valid),
     .run            (run),
-    .process        (process),
+    .process_command (process_command),
     .process_set    (process_set),
     .periods        (periods),
     .settings_load  (settings_load),

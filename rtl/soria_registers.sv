@@ -17,9 +17,7 @@ module soria_registers #(
   output logic                 response_error,
 
   output logic                 run,
-  /* verilator lint_off VARHIDDEN */
-  output logic                 process,
-  /* verilator lint_on VARHIDDEN */
+  output logic                 process_command,
   output logic                 process_set,
   input  logic                 settings_load,
   input  logic                 proc_load,
@@ -130,13 +128,13 @@ module soria_registers #(
     if (rst) begin
       run <= 1'b0;
       control_set <= 1'b0;
-      process <= 1'b0;
+      process_command <= 1'b0;
     end else begin
       if (control_write) begin
         run <= request_wdata[0];
         control_set <= request_wdata[3];
       end
-      process <= control_write & request_wdata[2];
+      process_command <= control_write & request_wdata[2];
     end
   end
 

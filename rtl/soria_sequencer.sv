@@ -5,7 +5,7 @@ module soria_sequencer (
   input  logic        rst,
   input  logic        in_valid,
   input  logic        run,
-  input  logic        process,
+  input  logic        process_command,
   input  logic        process_set,
   input  logic [15:0] periods,
   output logic        settings_load,
@@ -85,7 +85,7 @@ module soria_sequencer (
   end
 
   assign settings_load = (run & ~averaging) | record_end;
-  assign proc_load = swap | process;
+  assign proc_load = swap | process_command;
 
   // word tags, delayed from stage 1 to stage 5
   typedef struct packed {
@@ -161,7 +161,7 @@ module soria_sequencer (
       avg_set <= ~avg_set;
       proc_set <= avg_set;
       proc_busy <= 1'b1;
-    end else if (process) begin
+    end else if (process_command) begin
       avg_set <= ~process_set;
       proc_set <= process_set;
       proc_busy <= 1'b1;
@@ -174,7 +174,7 @@ module soria_sequencer (
   always_ff @(posedge clk) begin
     if (swap) begin
       record_number <= record_count - 32'd1;
-    end else if (process) begin
+    end else if (process_command) begin
       record_number <= record_count;
     end
   end
@@ -193,7 +193,7 @@ module soria_sequencer (
     end
   end
 
-  assign launch = (waiting_record & record_done) | process;
+  assign launch = (waiting_record & record_done) | process_command;
 
   // Start each phase two cycles after its trigger. The gate opens one cycle
   // before the start and closes two cycles after the phase's done.
