@@ -296,7 +296,8 @@ the shadow value. RO registers ignore writes.
      - sum of lag L+k in the copy, k = 0 to LAGS-1; a read of k = LAGS-1
        releases the copy
 
-The interrupt output is the OR of IRQ_STATUS and IRQ_ENABLE, bit by bit. The
+``irq`` is high while any IRQ_STATUS bit is set together with its IRQ_ENABLE
+bit. The
 events are: RECORD when an average completes and its set goes to processing,
 PASS when a correlation pass ends and its sums are copied, OVERRUN when a
 completed record is discarded, and DONE when processing releases its set.

@@ -242,7 +242,8 @@ no swap happens. Processing that is already running finishes.
 
 The process command (CONTROL.PROCESS) runs the correlation pass, transform and
 readout on the set given by CONTROL.SET, as loaded through the data window,
-with the current settings and the current RECORD_COUNT in the headers. It is
+with the record settings (load them with the apply command first) and the
+current RECORD_COUNT in the headers. It is
 accepted only while RUN is 0 and processing is idle. The averager then takes
 the other set, so that a record started while the command runs never writes
 the set in processing. Words that arrive while RUN is 0 are forwarded by the

@@ -1,0 +1,33 @@
+# soria-mdr build
+# Every result under build/ is made from the committed files. build/ may be a link to a cache folder.
+
+PYTHON ?= python3
+SIGNOFF_CONFIG := signoff/soria_mdr.toml
+
+include tb/bench.mk
+include flow/flow.mk
+
+.PHONY: all model-test ci ci-signoff ci-early check-floorplan help
+
+all: place
+
+help:
+	@echo "make model-test     reference model's own tests"
+	@echo "make cases          regenerate tests/cases from the model"
+	@echo "make bench          every testbench run on the RTL, with Verilator"
+	@echo "make ci             what continuous integration runs"
+	@echo "make place          synthesis and the layout stages through detailed placement"
+
+# reference model
+model-test:
+	$(PYTHON) -m pytest -q model/
+
+# sign-off groups that need only the sources
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci
+
+# early sign-off on the placed database
+ci-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/6_place.odb --out build/signoff/early
+
+ci: model-test ci-signoff place-check ci-early
