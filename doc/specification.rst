@@ -291,7 +291,7 @@ into each sum per cycle, in ascending order of the reference pair m = 0 to
    C[k] = sat32(C[k] + r8[2m]*t8[(2m + L + k) mod 1024]
                      + r8[2m+1]*t8[(2m + 1 + L + k) mod 1024])
 
-LAGS is a parameter of the design (8 in this implementation, 6 to 12
+LAGS is a parameter of the design (6 in this implementation, 6 to 12
 accepted). A delay search moves L by LAGS from one record to the next. The
 sums are kept across records. Before a pass they are:
 

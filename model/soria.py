@@ -2,7 +2,7 @@
 
 import math
 
-LAGS = 8
+LAGS = 6
 POINTS = 1024
 PAIRS = 512
 MASK32 = 0xFFFFFFFF

@@ -1,7 +1,7 @@
 // soria-mdr correlator
 
 module soria_correlator #(
-  parameter int LAGS = 8
+  parameter int LAGS = 6
 ) (
   input  logic                 clk,
   input  logic                 rst,

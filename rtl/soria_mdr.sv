@@ -1,7 +1,7 @@
 // soria-mdr top level
 
 module soria_mdr #(
-  parameter int LAGS = 8
+  parameter int LAGS = 6
 ) (
   input  logic        clk,
   input  logic        rst_n,

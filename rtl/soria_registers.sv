@@ -1,7 +1,7 @@
 // Registers and bus decode
 
 module soria_registers #(
-  parameter int LAGS = 8
+  parameter int LAGS = 6
 ) (
   input  logic                 clk,
   input  logic                 rst,

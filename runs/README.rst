@@ -1,0 +1,40 @@
+Runs
+====
+
+One line for each run that decided something, newest last. Stage is the last
+stage reached. Slack is at the slow corner in mode ``func`` unless the record
+says otherwise. A dash means that the figure does not exist at that stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - r01
+     - 2bda39c
+     - synthesis, LAGS = 8
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 15,407
+     - `r01 <r01_synthesis_cell_count.rst>`_
+   * - r02
+     - 2bda39c
+     - synthesis, LAGS = 6
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 15,002
+     - `r01 <r01_synthesis_cell_count.rst>`_
