@@ -38,3 +38,13 @@ says otherwise. A dash means that the figure does not exist at that stage.
      - -
      - 15,002
      - `r01 <r01_synthesis_cell_count.rst>`_
+   * - r03
+     - b10df60
+     - synthesis, ABC area script
+     - +175
+     - 0
+     - -
+     - -
+     - -
+     - 15,676
+     - `r03 <r03_synthesis_abc_script.rst>`_
