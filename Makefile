@@ -6,6 +6,7 @@ SIGNOFF_CONFIG := signoff/soria_mdr.toml
 
 include tb/bench.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 .PHONY: all model-test ci ci-signoff ci-early check-floorplan help
 
