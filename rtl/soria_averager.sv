@@ -79,8 +79,12 @@ module soria_averager (
     end
   end
 
+  // Load only a waiting word. Loaded every cycle, the buffer equals the aligner's
+  // repeater register, and synthesis merges the two.
   always_ff @(posedge clk) begin
-    buffer <= incoming;
+    if (arriving & (tag_pair[0] != parity)) begin
+      buffer <= incoming;
+    end
   end
 
   assign issue_valid = buffer_valid | (arriving & (tag_pair[0] == parity));
