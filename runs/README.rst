@@ -48,3 +48,13 @@ says otherwise. A dash means that the figure does not exist at that stage.
      - -
      - 15,676
      - `r03 <r03_synthesis_abc_script.rst>`_
+   * - r04
+     - b9cd16a
+     - detailed placement
+     - -5.9
+     - -0.017
+     - -14.3 (FF, ideal clocks)
+     - -
+     - -
+     - 16,534 (cells, taps, macros)
+     - `r04 <r04_placement.rst>`_
