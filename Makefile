@@ -10,14 +10,16 @@ include scripts/checks.mk
 
 .PHONY: all model-test ci ci-signoff ci-early check-floorplan help
 
-all: place
+all: detail
 
 help:
 	@echo "make model-test     reference model's own tests"
 	@echo "make cases          regenerate tests/cases from the model"
 	@echo "make bench          every testbench run on the RTL, with Verilator"
 	@echo "make ci             what continuous integration runs"
-	@echo "make place          synthesis and the layout stages through detailed placement"
+	@echo "make place          synthesis and the layout stages through global placement and chains"
+	@echo "make detail         repair and detailed placement"
+	@echo "make checks         own checks: latency, slices, SLVT, scan shift, four-state reset"
 
 # reference model
 model-test:

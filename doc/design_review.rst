@@ -190,3 +190,34 @@ Cases of the second reading
        pass used.
      - bench run ``correlator``: a new start lag gives that window's sums
        alone, with its lag in CORR_PASS.
+
+Later changes to the plan
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - P1
+     - Full-width horizontal M8 straps, as planned, lie over M2 rails of
+       both nets, and block the via stacks of the other net under each
+       strap.
+     - minor
+     - M8 straps only over the SRAMs; vertical M9 pairs about every 20 um,
+       with one pair for each SRAM column and each pin channel.
+     - ``check_power_grid`` on VDD and VSS after the grid stage, and the CI
+       placement check's supply test.
+   * - P2
+     - The averager's input buffer, loaded in every cycle, held the same
+       value as the aligner's repeater register, and synthesis merged them,
+       so the seven-register path lost its middle register.
+     - serious
+     - The buffer loads only a word that waits; the repeater register stays
+       in its column.
+     - the latency check on the placed database (every adc_data pin has
+       exactly 7 registers to its aln_data pin) and the slice check.

@@ -491,14 +491,19 @@ MY and face each other in pairs across a pin channel of about 12 um:
 memory port registers and the averager's slices sit in those channels, level
 with the pins that they drive. The aligned stream crosses the rows on M6,
 over the macros, which block only M1 to M4. The repeater register column
-stands where rows run the full height, in the pin-channel column nearest the
-middle of the die, and not over a macro.
+stands where rows run the full height, in the pin channel nearest the middle
+of the aligned stream's run from the west region to the east edge (x = 131 um
+on the current outline), and not over a macro.
 
 Signals use M1 to M7, and M8 and M9 carry power. The grid has M1 and M2 rails
-under horizontal M8 and vertical M9 straps. Because M2 and M8 are both
-horizontal, the rails reach the grid through via stacks up to each crossing
-M9 strap of the same net, and each SRAM's M4 supply pins are lifted the same
-way. The block's supply pins are the M9 straps. For IR analysis each 256x64
+under vertical M9 straps, about one pair every 20 um. Because M2 and M8 are
+both horizontal, the rails reach the grid through via stacks up to each
+crossing M9 strap of the same net, and each SRAM's M4 supply pins are lifted
+the same way. Horizontal M8 straps lie only over the SRAMs, where no rail
+needs a stack: a full-width M8 strap would block the stacks of the other net
+under it. Each SRAM column and each pin channel has its own M9 pair, because
+the macros cut the channel rows off from their neighbours. The block's supply
+pins are the M9 straps. For IR analysis each 256x64
 takes 2.5 mW and the 256x32 1.5 mW, and the static drop must stay within 3%
 per rail.
 
