@@ -3,10 +3,14 @@ include = "signoff/soria_mdr.limits.toml"
 design = "design.json"
 patience = 4
 
+# the layout's build folder; -D layout=... judges another run's databases
+[vars]
+layout = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$layout/orfs/results/asap7/soria_mdr/base/1_2_yosys.v"
+odb = "$layout/6_final.odb"
+gds = "$layout/6_final.gds"
 
 [[mode]]
 name = "func"
