@@ -295,6 +295,8 @@ module soria_mdr_tb;
   endtask
 
   // Sample the outputs a quarter cycle after each edge, then drive the inputs
+  logic reset_acted = 1'b0;
+
   initial begin
     for (int slot = 0; slot < 16; slot++) begin
       driven_index[slot] = 0;
@@ -321,6 +323,10 @@ module soria_mdr_tb;
       if (low_cycles >= 5 && (aln_valid !== 1'b0 || res_valid !== 1'b0))
         fail($sformatf("aln_valid %b and res_valid %b in the clk reset", aln_valid, res_valid));
 
+      // Judge the result stream only once the first clk reset has acted, because the
+      // registers start in any state
+      if (low_cycles >= 5) reset_acted = 1'b1;
+
       check_aligned();
       if (mark_pending && cycle > mark_cycle && aln_valid && aln_data == mark_word) begin
         aligned_latency = int'(cycle - mark_cycle);
@@ -328,7 +334,7 @@ module soria_mdr_tb;
       end
 
       res_ready = choose_ready();
-      if (res_valid && res_ready) take_beat(res_data);
+      if (reset_acted && res_valid && res_ready) take_beat(res_data);
 
       drive_stimulus();
     end
