@@ -167,6 +167,23 @@ foreach entry $clk_units {
 lappend chains [chain_order $strip]
 lappend chains [chain_order [chain_units [dict get $domain_flops hclk]]]
 
+# End each chain on a flop that the reset clears
+# scan_out follows the chain's last flop, so a last flop without a reset leaves scan_out unknown
+# after reset in the functional mode. Synthesis names a flop with a synchronous reset $_SDFF*, and
+# the nearest such flop that is not part of a synchronizer moves to the end of its chain.
+proc end_on_reset {chain} {
+    global follower
+    set paired [concat [dict keys $follower] [dict values $follower]]
+    for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
+        set inst [lindex $chain $index]
+        if {[string match {*$_SDFF*} [$inst getName]] && $inst ni $paired} {
+            return [concat [lreplace $chain $index $index] [list $inst]]
+        }
+    }
+    error "chain has no flop with a reset to end on"
+}
+set chains [lmap chain $chains {end_on_reset $chain}]
+
 # Remove a net that drives nothing any more, with the buffers and ties that fed only it
 proc remove_dead_net {net} {
     if {[$net getBTermCount] > 0} return
