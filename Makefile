@@ -6,9 +6,10 @@ SIGNOFF_CONFIG := signoff/soria_mdr.toml
 
 include tb/bench.mk
 include flow/flow.mk
+include flow/backend.mk
 include scripts/checks.mk
 
-.PHONY: all model-test ci ci-signoff ci-early check-floorplan help
+.PHONY: all model-test ci ci-signoff ci-early help signoff
 
 all: detail
 
@@ -19,6 +20,8 @@ help:
 	@echo "make ci             what continuous integration runs"
 	@echo "make place          synthesis and the layout stages through global placement and chains"
 	@echo "make detail         repair and detailed placement"
+	@echo "make views          clock tree, routing, ECO, GDS and the hand-off views"
+	@echo "make signoff        every stage from the sources, signoff whole, then the own checks"
 	@echo "make checks         own checks: latency, slices, SLVT, scan shift, four-state reset"
 
 # reference model
@@ -34,3 +37,13 @@ ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/6_place.odb --out build/signoff/early
 
 ci: model-test ci-signoff place-check ci-early
+
+# Whole sign-off: every stage from the sources to GDS and the views, the signoff command, then the
+# project's own checks on the routed database and the final netlist. It fails if any of them fails.
+signoff: views
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
+	$(MAKE) place-check || status=1; \
+	$(MAKE) checks DB=$(FLOW_BUILD)/6_final.odb NETLIST=$(FLOW_BUILD)/6_final.v || status=1; \
+	if [ $$status != 0 ]; then echo "signoff: a check failed"; fi; \
+	exit $$status
