@@ -221,3 +221,26 @@ Later changes to the plan
        in its column.
      - the latency check on the placed database (every adc_data pin has
        exactly 7 registers to its aln_data pin) and the slice check.
+
+What has been run
+-----------------
+
+All twelve bench runs pass on the RTL, and all of them pass in signoff's
+gate-level simulation of the synthesized netlist and of the placed netlist
+(scan stitched, scan_en held at 0), from three random starts and from all
+ones. That covers the bench cases of R1 to R5, R9 to R11 and S1 to S5.
+
+* R3: besides the bench run ``resets``, the gate-level runs from random
+  starts pass, and the four-state reset simulation (``make check-xreset``)
+  finds no control output unknown after reset in the RTL or in the placed
+  netlist.
+* R6: ``check_power_grid`` passes on VDD and VSS after the grid stage and in
+  the CI placement check. Signoff's grid and ir checks need the routed
+  database and are listed in the README with their result.
+* R7: the slice check puts every one of the 1,192 scripted registers within
+  0.54 um of its site after detailed placement (run r04); the distance after
+  routing is in the README.
+* R8: the placed database reads 53.97% starting utilization against 54%
+  (run r04).
+* P2: the latency check finds exactly seven registers from every
+  ``adc_data`` pin to its ``aln_data`` pin on the placed database (run r04).
