@@ -28,9 +28,10 @@ help:
 model-test:
 	$(PYTHON) -m pytest -q model/
 
-# sign-off groups that need only the sources; mutants run since the bench passes
+# sign-off groups that need only the sources; mutants run since the bench passes, coverage
+# since RTL freeze
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
 
 # early sign-off on the placed database
 ci-early: place

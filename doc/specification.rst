@@ -453,6 +453,15 @@ its chip enable forced low, so that shifting never writes a memory. There are
 nine chains: chains 0 to 7 on clk and chain 8 on hclk. The chains never leave
 their clock domain, so no lockup latch is needed.
 
+RTL freeze
+----------
+
+The RTL was frozen at commit 157427b, after the first layout runs. From then on
+an RTL change needs a reason from a report, a review or a failing test, and
+coverage runs in CI. The outline was fixed from the frozen netlist: a core of
+222.048 x 137.970 um (511 rows of 4,112 sites) inside a die of 224.208 x
+140.130 um, that is 31,418 um2, at 53.97% starting utilization.
+
 Floorplan
 ---------
 

@@ -75,6 +75,15 @@ set core_rows [expr {int(round($core_height / $row_height))}]
 set core_height [expr {$core_rows * $row_height}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set core_sites [expr {int(round(($target_aspect * $die_height - 2 * $core_margin) / $site_width))}]
+
+# Keep the outline of the frozen RTL
+# The outline was fixed at RTL freeze from the frozen netlist. The formula's outline is still
+# printed, so that a later netlist that no longer fits shows at once.
+puts [format "floorplan: the formula gives %d rows of %d sites" $core_rows $core_sites]
+set core_rows $frozen_core_rows
+set core_sites $frozen_core_sites
+set core_height [expr {$core_rows * $row_height}]
+set die_height [expr {$core_height + 2 * $core_margin}]
 set core_width [expr {$core_sites * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 puts [format "floorplan: cells %.1f um2, %d flops widened by scan, taps %.1f um2, SRAM %.1f um2" \

@@ -33,6 +33,11 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 # floorplan targets
 set target_utilization 0.54
 set target_aspect 1.6
+
+# outline fixed at RTL freeze: 511 rows of 4,112 sites, a core of 222.048 x 137.970 um and a die of
+# 224.208 x 140.130 um (31,418 um2), from the frozen netlist's 54% starting utilization (run r04)
+set frozen_core_rows 511
+set frozen_core_sites 4112
 set core_margin 1.08
 set scan_area_increase 0.0729
 set tap_master TAPCELL_ASAP7_75t_L
