@@ -92,6 +92,4 @@ foreach corner {slow fast} {
 write_abstract_lef -bloat_occupied_layers $views_dir/soria_mdr.lef
 write_sdc -no_timestamp $views_dir/soria_mdr_func.sdc
 
-# Keep the synthesized netlist beside the final views
-file copy -force $synth_dir/1_2_yosys.v $build_dir/1_synth.v
 puts "finish: done"

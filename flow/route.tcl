@@ -97,9 +97,7 @@ set block [ord::get_db_block]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # Route the wires
-detailed_route -output_drc $build_dir/reports/route_drc.rpt \
-    -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
-    -verbose 1
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1
 set violations 0
 if {[file exists $build_dir/reports/route_drc.rpt]} {
     set file [open $build_dir/reports/route_drc.rpt]
