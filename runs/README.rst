@@ -58,3 +58,13 @@ says otherwise. A dash means that the figure does not exist at that stage.
      - -
      - 16,534 (cells, taps, macros)
      - `r04 <r04_placement.rst>`_
+   * - r05
+     - e115eb9
+     - global route
+     - -5.9
+     - -0.0
+     - +9.4 (FF)
+     - 0
+     - -
+     - 17,131 (cells and macros)
+     - `r05 <r05_clock_tree_global_route.rst>`_
