@@ -97,7 +97,9 @@ set block [ord::get_db_block]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # Route the wires
-detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1
+# The router stops after ten rounds of repair. On this block a round took 3 to 14 minutes at
+# 8 threads, and the markers fell from 32,449 to 2,447 in the first five.
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -droute_end_iter 10 -verbose 1
 set violations 0
 if {[file exists $build_dir/reports/route_drc.rpt]} {
     set file [open $build_dir/reports/route_drc.rpt]

@@ -15,7 +15,7 @@ if {[info exists ::env(FLOW_HOME)]} {
 set synth_dir $build_dir/orfs/results/asap7/soria_mdr/base
 set synth_report $build_dir/orfs/reports/asap7/soria_mdr/base/synth_stat.txt
 
-set_thread_count 8
+set_thread_count 12
 
 # libraries by corner
 set vt_flavors {LVT RVT SLVT}
