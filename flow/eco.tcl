@@ -99,7 +99,7 @@ foreach name [dict keys $touched] {
     }
 }
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
-detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 5 -verbose 1
 check_antennas -report_file $build_dir/reports/eco_antennas.rpt
 
 write_db $build_dir/12_eco.odb
