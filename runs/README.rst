@@ -68,3 +68,13 @@ says otherwise. A dash means that the figure does not exist at that stage.
      - -
      - 17,131 (cells and macros)
      - `r05 <r05_clock_tree_global_route.rst>`_
+   * - r06
+     - a3284a8
+     - detailed route, stopped in round 5
+     - -
+     - -
+     - -
+     - 0
+     - 2,447 router markers after round 4
+     - -
+     - `r06 <r06_detailed_route_attempts.rst>`_
