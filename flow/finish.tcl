@@ -48,7 +48,7 @@ set block [ord::get_db_block]
 # Fill the rows
 # Plain fillers only: decap cells placed after routing can break spacing to the wires.
 set fillers {}
-foreach flavour {L R SL} {
+foreach flavour {L R} {
     lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
 }
 filler_placement $fillers
