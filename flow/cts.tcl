@@ -64,9 +64,12 @@ proc clock_leaves {net} {
 set leaves [clock_leaves [$block findNet clk]]
 puts "cts: [llength $leaves] leaf nets on the free clk tree"
 
-# Hang each SRAM on the nearest leaf
-# The nearest leaf is the one that clocks the macro's own port registers in its pin channel, so
-# the macro and the registers that drive it see the same latency.
+# Hang each SRAM on the tree
+# The nearest leaf is the one that clocks the macro's own port registers in its pin channel.
+# The macro gets a buffer of its own on the net that feeds that leaf's buffer, so it sits at
+# the flops' depth and its 25 fF pin loads no leaf: two macros on one leaf took that leaf's
+# slew at TT to 69 ps, over the limit of 60.
+set index 0
 foreach pin $sram_clock_pins {
     lassign [$pin getAvgXY] found pin_x pin_y
     set best ""
@@ -82,9 +85,14 @@ foreach pin $sram_clock_pins {
             }
         }
     }
-    $pin connect $best
-    puts [format "cts: %s clock on %s, %.1f um from its nearest flop" \
-        [[$pin getInst] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+    set feed [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+    $pin connect $feed
+    set macro_name [[$pin getInst] getName]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [$feed getName] -load_pins [get_pins $macro_name/clk] \
+        -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+        -buffer_name clkbuf_sram_$index -net_name clknet_sram_$index
+    puts [format "cts: %s clock buffered from %s, beside %s" $macro_name [$feed getName] [$best getName]]
+    incr index
 }
 
 # Propagate the clocks
@@ -95,15 +103,19 @@ read_sdc $project_dir/constraints/func.sdc
 estimate_parasitics -placement
 
 # Report the tree
+proc report_corners {label} {
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        puts [format "cts: %s, %s setup WNS %.1f ps TNS %.1f ns, hold WNS %.1f ps" $label $corner \
+            [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+            [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
+            [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
+    }
+}
 set timing_report $build_dir/reports/cts_timing.txt
 report_clock_skew -setup > $timing_report
 report_clock_skew -hold >> $timing_report
-foreach corner {slow fast} {
-    puts [format "cts: before repair, %s setup WNS %.1f ps TNS %.1f ns, hold WNS %.1f ps" $corner \
-        [expr {[sta::worst_slack_scene [sta::find_scene $corner] max] * 1e12}] \
-        [expr {[sta::total_negative_slack_scene_cmd [sta::find_scene $corner] max] * 1e9}] \
-        [expr {[sta::worst_slack_scene [sta::find_scene $corner] min] * 1e12}]]
-}
+report_corners "before repair"
 
 # Repair setup, then hold
 # Both corners are loaded, so setup is repaired at SS and hold at SS and FF. The hold margin
@@ -112,8 +124,10 @@ set setup_margin 10
 set hold_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
-# The HB delay cells are freed for hold repair alone. Most hold misses are on scan paths
-# between the gated and free branches, and BUFx2 gives only 15 ps at FF where HB4xp67 gives 35.
+# Free the delay cells for hold repair
+# Most hold misses are on scan paths between the gated and free branches. The HB cells are
+# barred elsewhere, but HB4xp67 gives about 35 ps at FF where BUFx2 gives 15, which halved the
+# number of hold buffers.
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin
@@ -160,12 +174,7 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap
 report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 >> $timing_report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
 report_design_area >> $timing_report
-foreach corner {slow fast} {
-    puts [format "cts: after repair, %s setup WNS %.1f ps TNS %.1f ns, hold WNS %.1f ps" $corner \
-        [expr {[sta::worst_slack_scene [sta::find_scene $corner] max] * 1e12}] \
-        [expr {[sta::total_negative_slack_scene_cmd [sta::find_scene $corner] max] * 1e9}] \
-        [expr {[sta::worst_slack_scene [sta::find_scene $corner] min] * 1e12}]]
-}
+report_corners "after repair"
 puts "cts: timing report in $timing_report"
 
 write_db $build_dir/9_cts.odb

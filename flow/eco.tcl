@@ -1,15 +1,17 @@
 # soria_mdr timing ECO
+# FLOW_ECO selects the step: repair edits the routed block and writes 12_eco_placed.odb, route
+# routes what the repair changed and writes 12_eco.odb. When nothing fails, the repair step
+# passes the routed block through as 12_eco.odb and the route step has nothing to do.
 source [file join [file dirname [info script]] settings.tcl]
 
+set step repair
+if {[info exists ::env(FLOW_ECO)]} {
+    set step $::env(FLOW_ECO)
+}
 set ::clock_tree_built 1
-load_stage $build_dir/11_route.odb
-set block [ord::get_db_block]
 file mkdir $build_dir/reports
 
-# Time on the extracted parasitics of the route stage
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/11_route.spef
-}
+# Report slack at both corners
 proc report_corners {label} {
     foreach corner {slow fast} {
         set scene [sta::find_scene $corner]
@@ -19,86 +21,131 @@ proc report_corners {label} {
             [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
     }
 }
-report_corners "routed"
-set setup_slack [sta::worst_slack_scene [sta::find_scene slow] max]
-set hold_slack [expr {min([sta::worst_slack_scene [sta::find_scene slow] min], [sta::worst_slack_scene [sta::find_scene fast] min])}]
 
-# Pass the routed block through when nothing fails
-if {$setup_slack >= 0 && $hold_slack >= 0} {
-    file copy -force $build_dir/11_route.odb $build_dir/12_eco.odb
-    puts "eco: no setup or hold violation, 12_eco.odb is the routed block"
+if {$step eq "repair"} {
+    load_stage $build_dir/11_route.odb
+    set block [ord::get_db_block]
+    file delete $build_dir/12_eco_placed.odb $build_dir/12_eco.odb
+
+    # Time on the extracted parasitics of the route stage
+    foreach corner {slow fast} {
+        read_spef -corner $corner $build_dir/11_route.spef
+    }
+    report_corners "routed"
+    set setup_slack [sta::worst_slack_scene [sta::find_scene slow] max]
+    set hold_slack [expr {min([sta::worst_slack_scene [sta::find_scene slow] min],
+        [sta::worst_slack_scene [sta::find_scene fast] min])}]
+    set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    puts "eco: $electrical slew and capacitance violations"
+
+    # Pass the routed block through when nothing fails
+    if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
+        file copy $build_dir/11_route.odb $build_dir/12_eco.odb
+        puts "eco: no violation, 12_eco.odb is the routed block"
+        exit
+    }
+
+    # Record the placement before the edits
+    set before {}
+    foreach inst [$block getInsts] {
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+                lappend nets [[$iterm getNet] getName]
+            }
+        }
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+            [$inst getPlacementStatus] $nets]
+    }
+
+    # Repair
+    # The global router loads its routes from the guides before the first edit, since a resize
+    # otherwise crashes in its callback. Incremental routing is not used, because it can't
+    # rebuild some detail-routed nets from their guides (RSZ-0074), so changed nets are
+    # estimated from placement and routed in the next step. The setup margin covers what the
+    # estimate misses: one round read +2 ps after repair and -24 ps once routed. Slew comes
+    # first, because the routed wires took 378 pins over the 320 ps limit at SS.
+    grt::have_routes
+    est::set_parasitics_src placement
+    repair_design
+    repair_timing -setup -setup_margin 25 -repair_tns 100
+    repair_timing -hold -hold_margin 5
+    connect_supplies
+
+    # Legalize the new and resized cells alone
+    # Every cell that the repair left in place with the same footprint is locked, so the
+    # legalizer moves only the others. A swap to another threshold voltage keeps the footprint
+    # and the wires.
+    proc footprint {master_name} {
+        return [regsub {_ASAP7_75t_(L|R|SL)$} $master_name {}]
+    }
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name]
+            && [footprint [lindex [dict get $before $name] 0]] eq [footprint [[$inst getMaster] getName]]
+            && [lindex [dict get $before $name] 1] eq [$inst getLocation]} {
+            $inst setPlacementStatus LOCKED
+        } else {
+            lappend changed $inst
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name]} {
+            $inst setPlacementStatus [lindex [dict get $before $name] 2]
+        }
+    }
+    check_placement -verbose
+
+    # Find the nets whose pins changed
+    # A net is touched when it reaches a new, resized or moved cell, or a cell that the repair
+    # removed, since the loads of a removed buffer join its input net.
+    set touched {}
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] 1
+            }
+        }
+    }
+    dict for {name record} $before {
+        if {[$block findInst $name] ne "NULL"} continue
+        foreach net_name [lindex $record 3] {
+            if {[$block findNet $net_name] ne "NULL"} {
+                dict set touched $net_name 1
+            }
+        }
+    }
+    puts "eco: [llength $changed] cells new, resized or moved, [dict size $touched] nets to route again"
+
+    # Remove the wires of the touched nets
+    foreach name [dict keys $touched] {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    write_db $build_dir/12_eco_placed.odb
+    puts "eco: repair done"
     exit
 }
 
-# Record the placement before the edits
-set before {}
-foreach inst [$block getInsts] {
-    set nets {}
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-            lappend nets [[$iterm getNet] getName]
-        }
-    }
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
-        [$inst getPlacementStatus] $nets]
+if {![file exists $build_dir/12_eco_placed.odb]} {
+    puts "eco: nothing to route"
+    exit
 }
+load_stage $build_dir/12_eco_placed.odb
+set block [ord::get_db_block]
 
-# Repair
-global_route -start_incremental
-repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 5
-connect_supplies
-
-# Legalize the new and resized cells alone
-# Every cell that the repair left as it was is locked, so the legalizer moves only the others.
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lrange [dict get $before $name] 0 1] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        $inst setPlacementStatus LOCKED
-    } else {
-        lappend changed $inst
-    }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name]} {
-        $inst setPlacementStatus [lindex [dict get $before $name] 2]
-    }
-}
-check_placement -verbose
-
-# Find the nets whose pins changed
-# A net is touched when it reaches a new, resized or moved cell, or a cell that the repair
-# removed, since the loads of a removed buffer join its input net.
-set touched {}
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] 1
-        }
-    }
-}
-dict for {name record} $before {
-    if {[$block findInst $name] ne "NULL"} continue
-    foreach net_name [lindex $record 3] {
-        if {[$block findNet $net_name] ne "NULL"} {
-            dict set touched $net_name 1
-        }
-    }
-}
-puts "eco: [llength $changed] cells new, resized or moved, [dict size $touched] nets to route again"
-
-# Route the touched nets again
-foreach name [dict keys $touched] {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
+# Route the touched nets
+# In a fresh session the global router routes only the nets that have no wires.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.15
+global_route -congestion_iterations 100 -congestion_report_file $build_dir/reports/congestion_eco.rpt
 detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 5 -verbose 1
 check_antennas -report_file $build_dir/reports/eco_antennas.rpt
 

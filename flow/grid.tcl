@@ -70,8 +70,12 @@ foreach centre $pair_centres {
         -number_of_straps 1 -extend_to_boundary
 }
 add_pdn_connect -grid core -layers {M1 M2}
-# The stack passes V6, whose spacing rule needs the wider cut pitch.
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.078
+# The stack passes V6, whose spacing rule needs the wider cut pitch. Each stack is two cuts wide.
+# Left to fill the strap, every level of it put a pad 1.5 um wide on M3, M5 and M7 at every rail,
+# which walled off about 19% of the vertical tracks on those layers: the first full detailed
+# route ended with 896 M3 shorts to VDD and VSS, all within 3 um of a strap pair's centre
+# (run r06). Two cuts carry a row's current between two pairs with a drop under 1 mV.
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.078 -max_columns 2
 puts "grid: [llength $pair_centres] M9 pairs at [join [lmap centre $pair_centres {format %.1f $centre}] {, }] um"
 
 # SRAM supply pins

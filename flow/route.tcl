@@ -56,7 +56,9 @@ if {$step eq "global"} {
     detailed_placement
     global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_design.rpt
     estimate_parasitics -global_routing
-    repair_timing -setup -setup_margin 5 -repair_tns 100
+    # The setup margin covers what the router adds: the first full route read -61.5 ps on the
+    # extracted wires against -5.9 ps estimated here (run r06), on long register-read wires.
+    repair_timing -setup -setup_margin 25 -repair_tns 100
     repair_timing -hold -hold_margin 10
     global_route -start_incremental
     detailed_placement
@@ -97,9 +99,10 @@ set block [ord::get_db_block]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # Route the wires
-# The router stops after ten rounds of repair. On this block a round took 3 to 14 minutes at
-# 8 threads, and the markers fell from 32,449 to 2,447 in the first five.
-detailed_route -output_drc $build_dir/reports/route_drc.rpt -droute_end_iter 10 -verbose 1
+# The router stops after twenty rounds of repair. With the grid's full-width stacks a round took
+# 3 to 14 minutes at 8 threads, and ten rounds left 1,072 markers, 1,026 of them on M3 against
+# the stacks (run r06). Rounds with few markers left take about a minute.
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -droute_end_iter 20 -verbose 1
 set violations 0
 if {[file exists $build_dir/reports/route_drc.rpt]} {
     set file [open $build_dir/reports/route_drc.rpt]
