@@ -51,7 +51,9 @@ if {$step eq "global"} {
 
     # Repair on the routed parasitics
     # Each repair moves cells, so the moved nets are routed again incrementally.
-    repair_design
+    # The slew margin is for the routed wires: the first full route left 160 pins over the
+    # 320 ps limit at SS, the worst at 427 ps on a hold buffer's net (run r06).
+    repair_design -slew_margin 20 -cap_margin 20
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_design.rpt
@@ -60,6 +62,8 @@ if {$step eq "global"} {
     # extracted wires against -5.9 ps estimated here (run r06), on long register-read wires.
     repair_timing -setup -setup_margin 25 -repair_tns 100
     repair_timing -hold -hold_margin 10
+    # The hold buffers are weak delay cells, so their nets are repaired for slew once more.
+    repair_design -slew_margin 20 -cap_margin 20
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_timing.rpt
