@@ -1,7 +1,8 @@
 # soria_mdr timing ECO
 # FLOW_ECO selects the step: repair edits the routed block and writes 12_eco_placed.odb, route
-# routes what the repair changed and writes 12_eco.odb. When nothing fails, the repair step
-# passes the routed block through as 12_eco.odb and the route step has nothing to do.
+# routes what the repair changed and writes 12_eco.odb. When nothing fails, or threshold-voltage
+# swaps alone mend it, the repair step writes 12_eco.odb itself and the route step has nothing
+# to do.
 source [file join [file dirname [info script]] settings.tcl]
 
 set step repair
@@ -45,6 +46,28 @@ if {$step eq "repair"} {
         exit
     }
 
+    # Swap threshold voltages first
+    # A swap keeps the cell's footprint and pins, so the routed wires stay as they are and the
+    # block needs no routing. On the first routed block this alone took setup from -61.5 ps to
+    # +5.0 ps with 65 swaps (run r07). The global router loads its routes from the guides before
+    # the first edit, since a swap otherwise crashes in its callback; the parasitics are read
+    # again after that, so timing stays on the extracted wires.
+    grt::have_routes
+    est::set_parasitics_src placement
+    foreach corner {slow fast} {
+        read_spef -corner $corner $build_dir/11_route.spef
+    }
+    if {$setup_slack < 0} {
+        repair_timing -setup -setup_margin 5 -sequence vt_swap
+        report_corners "after threshold-voltage swaps"
+        set setup_slack [sta::worst_slack_scene [sta::find_scene slow] max]
+    }
+    if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
+        write_db $build_dir/12_eco.odb
+        puts "eco: threshold-voltage swaps only, 12_eco.odb needs no routing"
+        exit
+    }
+
     # Record the placement before the edits
     set before {}
     foreach inst [$block getInsts] {
@@ -65,7 +88,6 @@ if {$step eq "repair"} {
     # estimated from placement and routed in the next step. The setup margin covers what the
     # estimate misses: one round read +2 ps after repair and -24 ps once routed. Slew comes
     # first, because the routed wires took 378 pins over the 320 ps limit at SS.
-    grt::have_routes
     est::set_parasitics_src placement
     repair_design
     repair_timing -setup -setup_margin 25 -repair_tns 100
@@ -141,12 +163,15 @@ load_stage $build_dir/12_eco_placed.odb
 set block [ord::get_db_block]
 
 # Route the touched nets
-# In a fresh session the global router routes only the nets that have no wires.
+# In a fresh session the global router gives every net new guides, and the detailed router then
+# routes the whole block again: tried on the first routed block, its first pass took the full
+# 22 GB and the run was stopped (run r07). This step is therefore taken only when a violation
+# needs new, resized or moved cells, and it is as long as the route stage.
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.15
 global_route -congestion_iterations 100 -congestion_report_file $build_dir/reports/congestion_eco.rpt
-detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 5 -verbose 1
+detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 20 -verbose 1
 check_antennas -report_file $build_dir/reports/eco_antennas.rpt
 
 write_db $build_dir/12_eco.odb
