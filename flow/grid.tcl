@@ -70,12 +70,14 @@ foreach centre $pair_centres {
         -number_of_straps 1 -extend_to_boundary
 }
 add_pdn_connect -grid core -layers {M1 M2}
-# The stack passes V6, whose spacing rule needs the wider cut pitch. Each stack is two cuts wide.
+# The stack passes V8, whose cuts are 40 nm wide and 57 nm apart in the technology LEF, so the
+# cut pitch is 0.114 um: at 0.078 the layout checks found V8 spacing errors across the grid
+# (run r07). It also clears V6's spacing rule. Each stack is two cuts wide.
 # Left to fill the strap, every level of it put a pad 1.5 um wide on M3, M5 and M7 at every rail,
 # which walled off about 19% of the vertical tracks on those layers: the first full detailed
 # route ended with 896 M3 shorts to VDD and VSS, all within 3 um of a strap pair's centre
 # (run r06). Two cuts carry a row's current between two pairs with a drop under 1 mV.
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.078 -max_columns 2
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 2
 puts "grid: [llength $pair_centres] M9 pairs at [join [lmap centre $pair_centres {format %.1f $centre}] {, }] um"
 
 # SRAM supply pins
@@ -83,10 +85,13 @@ puts "grid: [llength $pair_centres] M9 pairs at [join [lmap centre $pair_centres
 # the macro tie more of the stripes to that pair. The stripes under an M8 strap of the other net
 # can't be stacked, which pdngen reports as obstructed vias. The macro grid has no halo, because
 # the halo of one macro would block the stacks of its neighbour where two stand back to back.
-# M8 to M9 needs a cut pitch of 0.114 to pass the layout checks.
+# Both connections use the cut pitch of 0.114 that V8 needs, so that where a stack meets an M8
+# strap of its own net the two arrays put their V8 cuts in the same places. Each stack is four
+# cuts wide: filling the strap, its M5 and M7 pads were 1.5 um wide, over M7's largest width of
+# 0.64 um across its direction in the layout checks (run r07).
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters -halo {0 0 0 0}
 add_pdn_stripe -grid sram -layer M8 -width $strap_width -pitch 10.5 -spacing [expr {10.5 / 2 - $strap_width}] -offset 1.0
-add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch 0.078
+add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch 0.114 -max_columns 4
 add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
