@@ -69,12 +69,32 @@ says otherwise. A dash means that the figure does not exist at that stage.
      - 17,131 (cells and macros)
      - `r05 <r05_clock_tree_global_route.rst>`_
    * - r06
-     - a3284a8
-     - detailed route, stopped in round 5
-     - -
-     - -
-     - -
+     - 557b67e
+     - detailed route, ten rounds (two earlier attempts stopped by out-of-memory kills)
+     - -61.5
+     - -0.9
+     - +2.4 (FF)
      - 0
-     - 2,447 router markers after round 4
-     - -
+     - 1,072 router markers
+     - 17,131 (cells and macros)
      - `r06 <r06_detailed_route_attempts.rst>`_
+   * - r07
+     - 557b67e
+     - r06's block finished without ECO; layout, timing and deck checks of the sign-off
+     - -61.5
+     - -0.9
+     - +2.4 (FF)
+     - -
+     - 896 M3 shorts; deck: 23,923 V8.S, 1,412 M7.W.2, 1 M3.W.1 (sampled windows)
+     - 31,418 die
+     - `r07 <r07_signoff_groups_on_first_routed_block.rst>`_
+   * - r08
+     - 60d1152
+     - detailed route, two-cut grid stacks; stopped before the ECO
+     - -47.4
+     - -0.4
+     - -6.0 (FF)
+     - 0
+     - 0 router markers
+     - 17,137 (cells and macros)
+     - `r08 <r08_route_two_cut_stacks.rst>`_

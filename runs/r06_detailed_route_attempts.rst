@@ -34,10 +34,43 @@ stage now caps the repair at ten rounds, so that its time is bounded, and runs
 alone on the machine. Markers left after the tenth round are reported by the
 routing and drc checks of the sign-off run.
 
-Diagnosis so far: the shorts concentrate on M3, the first vertical routing
-layer above the cells' pins, and the utilization after the tree and hold
-repair is 56%. Their places were not read yet, so whether they gather in the
-pin channels beside the SRAMs, over the power grid's via stacks or spread
-over the centre band is open. That decides the fix (cell padding or a lower
-placement density in the channels, or fewer via stacks under the M9 straps)
-and is the next work.
+Third attempt: ten rounds, alone on the machine
+-----------------------------------------------
+
+With the cap of ten rounds (commit 557b67e) the route ran alone and ended in
+57 minutes, at a peak of 30.2 GB:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 32449.     (first pass, 9 min)
+   [INFO DRT-0199]   Number of violations = 9877.
+   ...
+   [INFO DRT-0199]   Number of violations = 1744.      (round 9)
+   [INFO DRT-0199]   Number of violations = 1072.      (round 10)
+
+   Viol/Layer          M1     M2     M3     M4
+   EOL                  0      0      1      0
+   Metal Spacing        0      0    130      0
+   Recheck              2     26     14      1
+   Short                0      0    896      0
+   eolKeepOut           0      0      2      0
+
+   route: detailed route, extracted, slow setup WNS -61.5 ps TNS -0.9 ns, hold WNS 21.4 ps
+   route: detailed route, extracted, fast setup WNS 252.1 ps TNS 0.0 ns, hold WNS 2.4 ps
+
+Diagnosis
+---------
+
+The router's report (``route_drc.rpt``) was read marker by marker. Every one
+of the 896 shorts and 130 spacing markers on M3 is between a signal and VDD or
+VSS, and every one lies within 3 um of the centre of an M9 strap pair
+(408 within 1 um, 222 within 2 um, 372 within 3 um). The grid's stacks from
+the M2 rails to the M9 straps were read from the database: each level filled
+the strap, so a stack put a pad 1.578 x 0.028 um on M3 (and 1.5 um wide pads
+on M5 and M7) at every rail, every 0.27 um. Under the 26 straps of 1.6 um that
+walled off about 19% of the vertical tracks on M3, M5 and M7, and left the
+cells under the straps almost no access from M3.
+
+Fix (commit ee55ebb): the stacks are two cuts wide
+(``add_pdn_connect -max_columns 2``), which makes the M3 pad 0.1 um wide. The
+route that followed is run r08.
