@@ -1,6 +1,7 @@
 # soria_mdr timing ECO
 # FLOW_ECO selects the step: repair edits the routed block and writes 12_eco_placed.odb, route
-# routes what the repair changed and writes 12_eco.odb. When nothing fails, or threshold-voltage
+# routes what the repair changed and writes 12_eco.odb, and swap mends setup on the rerouted block
+# by threshold-voltage swaps alone. When nothing fails, or threshold-voltage
 # swaps alone mend it, the repair step writes 12_eco.odb itself and the route step has nothing
 # to do.
 source [file join [file dirname [info script]] settings.tcl]
@@ -26,7 +27,7 @@ proc report_corners {label} {
 if {$step eq "repair"} {
     load_stage $build_dir/11_route.odb
     set block [ord::get_db_block]
-    file delete $build_dir/12_eco_placed.odb $build_dir/12_eco.odb
+    file delete $build_dir/12_eco_placed.odb $build_dir/12_eco.odb $build_dir/12_eco.spef
 
     # Time on the extracted parasitics of the route stage
     foreach corner {slow fast} {
@@ -152,6 +153,32 @@ if {$step eq "repair"} {
     }
     write_db $build_dir/12_eco_placed.odb
     puts "eco: repair done"
+    exit
+}
+
+# Swap threshold voltages on the rerouted block
+# The new routes of the route step cost setup again: on run r09 they took SS from +6.1 ps after
+# the swaps to -23.0 ps. Swaps on the extracted wires need no routing, so they close that here.
+if {$step eq "swap"} {
+    if {![file exists $build_dir/12_eco.spef]} {
+        puts "eco: nothing was rerouted"
+        exit
+    }
+    load_stage $build_dir/12_eco.odb
+    grt::have_routes
+    est::set_parasitics_src placement
+    foreach corner {slow fast} {
+        read_spef -corner $corner $build_dir/12_eco.spef
+    }
+    report_corners "rerouted"
+    if {[sta::worst_slack_scene [sta::find_scene slow] max] >= 0} {
+        puts "eco: no setup violation after the reroute"
+        exit
+    }
+    repair_timing -setup -setup_margin 5 -sequence vt_swap
+    report_corners "after threshold-voltage swaps on the rerouted block"
+    write_db $build_dir/12_eco.odb
+    puts "eco: swap done"
     exit
 }
 
