@@ -6,7 +6,7 @@ requirements and the plan and worked concrete cases through it. A second
 reading of the plan added cases S1 to S5. Each row gives the failing case, its
 severity, the fix now in the design, and the test or run that covers it. The
 status column says what has been run; a test that is written but failing is
-listed as a miss in ``tb/pending``.
+listed as a miss in ``signoff/pending``.
 
 Findings of the first review
 ----------------------------
