@@ -12,9 +12,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M2 and M8 both run east-west, so an M8 strap over the rows would stop every stack from the
 # rails of the other net beneath it. The rails are therefore stacked straight up to each crossing
 # M9 strap of their own net, and M8 is used only over the SRAMs, where there are no rails.
-# Each SRAM column and each pin channel gets its own VDD and VSS pair, because the rows in a
-# channel are cut off by the macros on both sides. The open regions get a pair every 20 um,
-# which keeps the rail drop near 0.3%. The M9 straps are the block's supply pins.
+# Each pin channel gets its own VDD and VSS pair, because the rows in a channel are cut off by
+# the macros on both sides. An SRAM column gets a pair for every 8 um of its width, spread evenly,
+# since a macro's M4 supply stripes reach the grid only where an M9 strap crosses them. A column
+# spans the macros of both rows: with one pair centred on the part that both covered, the tone
+# table (16.7 um wide, under the 8.4 um twiddle table) had its stacks only over its western third,
+# and its VSS drop read 3.32% against the limit of 3% (run r09). The open regions get a pair every
+# 20 um, which keeps the rail drop near 0.3%. The M9 straps are the block's supply pins.
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
 set core_lx [expr {[$core xMin] / double($dbu)}]
@@ -23,6 +27,7 @@ set strap_width 1.6
 set strap_gap 2.0
 set pair_width [expr {2 * $strap_width + $strap_gap}]
 set open_pitch 20.0
+set column_pitch 8.0
 
 set spans {}
 foreach inst [$block getInsts] {
@@ -36,8 +41,8 @@ foreach span $spans {
     lassign $span left right
     set last [lindex $columns end]
     if {[llength $last] && $left < [lindex $last 1] - 0.1} {
-        # Same column in the other row: keep the part that both macros cover.
-        set columns [lreplace $columns end end [list [expr {max($left, [lindex $last 0])}] [expr {min($right, [lindex $last 1])}]]]
+        # Same column in the other row: the column spans both macros.
+        set columns [lreplace $columns end end [list [expr {min($left, [lindex $last 0])}] [expr {max($right, [lindex $last 1])}]]]
     } else {
         lappend columns [list $left $right]
     }
@@ -54,11 +59,17 @@ foreach column $columns {
     if {$previous_right ne "" && $left - $previous_right > $pair_width + 1.0} {
         lappend pair_centres [expr {($previous_right + $left) / 2}]
     }
-    lappend pair_centres [expr {($left + $right) / 2}]
+    set pairs [expr {max(1, int(($right - $left) / $column_pitch))}]
+    for {set pair 0} {$pair < $pairs} {incr pair} {
+        lappend pair_centres [expr {$left + ($pair + 0.5) * ($right - $left) / $pairs}]
+    }
     set previous_right $right
 }
-for {set x [expr {$previous_right + $open_pitch / 2}]} {$x + $pair_width < $core_ux} {set x [expr {$x + $open_pitch}]} {
-    lappend pair_centres [expr {$x + $pair_width / 2}]
+# East of the macros the pairs are spread evenly, so that the last one stands as near the edge
+# as the first does to the macros.
+set pairs [expr {int(ceil(($core_ux - $previous_right) / $open_pitch))}]
+for {set pair 0} {$pair < $pairs} {incr pair} {
+    lappend pair_centres [expr {$previous_right + ($pair + 0.5) * ($core_ux - $previous_right) / $pairs}]
 }
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9

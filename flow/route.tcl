@@ -61,9 +61,13 @@ if {$step eq "global"} {
     # The setup margin covers what the router adds: the first full route read -61.5 ps on the
     # extracted wires against -5.9 ps estimated here (run r06), on long register-read wires.
     repair_timing -setup -setup_margin 25 -repair_tns 100
-    repair_timing -hold -hold_margin 10
-    # The hold buffers are weak delay cells, so their nets are repaired for slew once more.
-    repair_design -slew_margin 20 -cap_margin 20
+    # The hold margin covers what the router takes: with 10 ps here, the routed block read
+    # -3.0 ps at FF, and those few picoseconds sent the ECO down the path of new cells and a
+    # full reroute (run r09).
+    repair_timing -hold -hold_margin 20
+    # The hold buffers are weak delay cells, so their nets are repaired for slew once more, with a
+    # larger margin: at 20% two pins still ended over the limit once routed (run r09).
+    repair_design -slew_margin 30 -cap_margin 30
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_timing.rpt

@@ -98,3 +98,13 @@ says otherwise. A dash means that the figure does not exist at that stage.
      - 0 router markers
      - 17,137 (cells and macros)
      - `r08 <r08_route_two_cut_stacks.rst>`_
+   * - r09
+     - dc9134b
+     - whole flow to GDS and the views; whole sign-off (SIGNOFF FAIL, 22 passed)
+     - -23.0
+     - -0.1
+     - +1.7 (FF)
+     - 0
+     - 0 router markers, 0 judged deck markers (69 of 345 windows), 2 open nets
+     - 31,418 die, 56.0% utilization
+     - `r09 <r09_full_run.rst>`_
