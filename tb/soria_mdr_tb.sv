@@ -328,6 +328,7 @@ module soria_mdr_tb;
       if (low_cycles >= 5) reset_acted = 1'b1;
 
       check_aligned();
+      check_result_idle();
       if (mark_pending && cycle > mark_cycle && aln_valid && aln_data == mark_word) begin
         aligned_latency = int'(cycle - mark_cycle);
         mark_pending = 1'b0;
@@ -339,6 +340,41 @@ module soria_mdr_tb;
       drive_stimulus();
     end
   end
+
+  // Idle result data
+  // res_data is a register on the tone unit's gated clock, so with res_valid low it may only
+  // move while that gate is open, which is during a clk reset, just after a readout's last
+  // beat and before its first. A readout moves res_data 15 to 17 cycles before the first
+  // beat, so a move that no beat follows within RESULT_LEAD means the tone clock ran idle.
+  localparam longint unsigned RESULT_LEAD = 32;
+  localparam longint unsigned RESULT_TAIL = 8;
+
+  logic [63:0] result_seen = '0;
+  longint unsigned result_busy_cycle = 0;
+  longint unsigned result_move_cycle = 0;
+  logic result_moved = 1'b0;
+  logic reset_pulsed = 1'b0;
+
+  always @(negedge rst_n) reset_pulsed = 1'b1;
+
+  task automatic check_result_idle();
+    if (!reset_acted || !rst_n || reset_pulsed || res_valid) begin
+      result_busy_cycle = cycle;
+      result_moved = 1'b0;
+      reset_pulsed = 1'b0;
+    end else if (result_moved) begin
+      if (cycle - result_move_cycle > RESULT_LEAD) begin
+        fail($sformatf("res_data moved to %h at cycle %0d with res_valid low and no beat within %0d cycles, so the tone clock ran while the unit was idle",
+                       res_data, result_move_cycle, RESULT_LEAD));
+        result_moved = 1'b0;
+        result_busy_cycle = cycle;
+      end
+    end else if (res_data !== result_seen && cycle - result_busy_cycle > RESULT_TAIL) begin
+      result_moved = 1'b1;
+      result_move_cycle = cycle;
+    end
+    result_seen = res_data;
+  endtask
 
   // AHB-Lite master
   logic [31:0] bus_data = '0;
@@ -674,6 +710,8 @@ module soria_mdr_tb;
     if (mark_pending) fail("the marked word never left aln_data");
     if (aligned_latency >= 0 && aligned_latency != 7)
       fail($sformatf("the marked word took %0d cycles from adc_data to aln_data, expected 7", aligned_latency));
+    if (result_moved)
+      fail($sformatf("res_data moved to %h at cycle %0d with res_valid low, and no beat followed", res_data, result_move_cycle));
     if (results[result_pointer][135:128] != KIND_END)
       fail($sformatf("%0d readouts taken, more were expected", readouts_done));
     if (sweep_okay + sweep_error > 0)
