@@ -119,9 +119,12 @@ report_corners "before repair"
 
 # Repair setup, then hold
 # Both corners are loaded, so setup is repaired at SS and hold at SS and FF. The hold margin
-# covers the few ps that the block loses when it is timed flat in the chip.
+# covers the routed wires as well as the few ps that the block loses when it is timed flat in
+# the chip. Hold repair on global-route parasitics updates the routes after every buffer: with
+# 3,936 endpoints left under its margin of 20 ps it ran 25 minutes without finishing an
+# iteration, so the bulk of the hold buffers goes in here, on placement parasitics.
 set setup_margin 10
-set hold_margin 10
+set hold_margin 25
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
 # Free the delay cells for hold repair

@@ -63,8 +63,11 @@ if {$step eq "global"} {
     repair_timing -setup -setup_margin 25 -repair_tns 100
     # The hold margin covers what the router takes: with 10 ps here, the routed block read
     # -3.0 ps at FF, and those few picoseconds sent the ECO down the path of new cells and a
-    # full reroute (run r09).
+    # full reroute (run r09). The delay cells are freed for it, as in the clock tree stage.
+    set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+    unset_dont_use $delay_cells
     repair_timing -hold -hold_margin 20
+    set_dont_use $delay_cells
     # The hold buffers are weak delay cells, so their nets are repaired for slew once more, with a
     # larger margin: at 20% two pins still ended over the limit once routed (run r09).
     repair_design -slew_margin 30 -cap_margin 30
