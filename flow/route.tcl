@@ -68,9 +68,16 @@ if {$step eq "global"} {
     unset_dont_use $delay_cells
     repair_timing -hold -hold_margin 20
     set_dont_use $delay_cells
+
+    # Repair slew again, keeping the hold buffers
     # The hold buffers are weak delay cells, so their nets are repaired for slew once more, with a
-    # larger margin: at 20% two pins still ended over the limit once routed (run r09).
+    # larger margin: at 20% two pins still ended over the limit once routed (run r09). Left free,
+    # this repair resized the new delay cells to buffers and took FF hold from +20 ps to -22 ps
+    # at the SRAM data pins, so they are held and their nets are buffered instead.
+    set hold_buffers [get_cells -quiet hold*]
+    set_dont_touch $hold_buffers
     repair_design -slew_margin 30 -cap_margin 30
+    unset_dont_touch $hold_buffers
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_timing.rpt
