@@ -69,15 +69,16 @@ if {$step eq "global"} {
     repair_timing -hold -hold_margin 20
     set_dont_use $delay_cells
 
-    # Repair slew again, keeping the hold buffers
+    # Repair slew again, then hold again
     # The hold buffers are weak delay cells, so their nets are repaired for slew once more, with a
-    # larger margin: at 20% two pins still ended over the limit once routed (run r09). Left free,
-    # this repair resized the new delay cells to buffers and took FF hold from +20 ps to -22 ps
-    # at the SRAM data pins, so they are held and their nets are buffered instead.
-    set hold_buffers [get_cells -quiet hold*]
-    set_dont_touch $hold_buffers
+    # larger margin: at 20% two pins still ended over the limit once routed (run r09). This repair
+    # resizes some delay cells into buffers, which took FF hold from +20 ps to -22 ps at the SRAM
+    # data pins, so hold is repaired once more after it. Holding the delay cells with
+    # set_dont_touch instead stops repair_design (RSZ-3006), which then can't buffer their loads.
     repair_design -slew_margin 30 -cap_margin 30
-    unset_dont_touch $hold_buffers
+    unset_dont_use $delay_cells
+    repair_timing -hold -hold_margin 20
+    set_dont_use $delay_cells
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_timing.rpt
