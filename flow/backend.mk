@@ -36,7 +36,7 @@ route: groute
 eco: route
 	$(call flow_stage,eco,$(FLOW_BUILD)/route.stamp $(FLOW_ROOT)/flow/eco.tcl $(FLOW_COMMON),$(FLOW_BUILD)/12_eco.odb,\
 	    FLOW_ECO=repair $(call FLOW_TCL,eco) && FLOW_ECO=route $(call FLOW_TCL,eco) && \
-	    FLOW_ECO=swap $(call FLOW_TCL,eco))
+	    FLOW_ECO=swap $(call FLOW_TCL,eco) && FLOW_ECO=apply $(call FLOW_TCL,eco))
 
 finish: eco
 	$(call flow_stage,finish,$(FLOW_BUILD)/eco.stamp $(FLOW_ROOT)/flow/finish.tcl $(FLOW_COMMON),$(FLOW_BUILD)/6_final.gds,\

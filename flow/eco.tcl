@@ -1,9 +1,9 @@
 # soria_mdr timing ECO
 # FLOW_ECO selects the step: repair edits the routed block and writes 12_eco_placed.odb, route
-# routes what the repair changed and writes 12_eco.odb, and swap mends setup on the rerouted block
-# by threshold-voltage swaps alone. When nothing fails, or threshold-voltage
-# swaps alone mend it, the repair step writes 12_eco.odb itself and the route step has nothing
-# to do.
+# routes what the repair changed and writes 12_eco.odb, swap mends setup on the rerouted block
+# by threshold-voltage swaps alone, and apply makes the swaps on the routed database. When nothing
+# fails the repair step writes 12_eco.odb itself, and when swaps alone mend it the route and swap
+# steps have nothing to do.
 source [file join [file dirname [info script]] settings.tcl]
 
 set step repair
@@ -24,10 +24,39 @@ proc report_corners {label} {
     }
 }
 
+# Record the master of every cell
+proc cell_masters {block} {
+    set masters {}
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
+
+# Write the threshold-voltage swaps for the apply step
+# A swap made in a session with the resizer and the global router loaded removes the routed wire
+# of the net that the swapped cell drives: run r10's swaps left 275 nets open with no router
+# marker. The swaps are therefore listed here and made in a session of their own.
+proc write_swaps {block masters file_name} {
+    set file [open $file_name w]
+    set count 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] ne $master} {
+            puts $file "$name\t$master"
+            incr count
+        }
+    }
+    close $file
+    puts "eco: $count threshold-voltage swaps listed in $file_name"
+}
+
 if {$step eq "repair"} {
     load_stage $build_dir/11_route.odb
     set block [ord::get_db_block]
-    file delete $build_dir/12_eco_placed.odb $build_dir/12_eco.odb $build_dir/12_eco.spef
+    file delete $build_dir/12_eco_placed.odb $build_dir/12_eco.odb $build_dir/12_eco.spef \
+        $build_dir/12_eco_swaps.tsv
 
     # Time on the extracted parasitics of the route stage
     foreach corner {slow fast} {
@@ -58,14 +87,15 @@ if {$step eq "repair"} {
     foreach corner {slow fast} {
         read_spef -corner $corner $build_dir/11_route.spef
     }
+    set masters [cell_masters $block]
     if {$setup_slack < 0} {
         repair_timing -setup -setup_margin 5 -sequence vt_swap
         report_corners "after threshold-voltage swaps"
         set setup_slack [sta::worst_slack_scene [sta::find_scene slow] max]
     }
     if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
-        write_db $build_dir/12_eco.odb
-        puts "eco: threshold-voltage swaps only, 12_eco.odb needs no routing"
+        write_swaps $block $masters $build_dir/12_eco_swaps.tsv
+        puts "eco: threshold-voltage swaps only, the routed block needs no routing"
         exit
     }
 
@@ -175,10 +205,46 @@ if {$step eq "swap"} {
         puts "eco: no setup violation after the reroute"
         exit
     }
+    set block [ord::get_db_block]
+    set masters [cell_masters $block]
     repair_timing -setup -setup_margin 5 -sequence vt_swap
     report_corners "after threshold-voltage swaps on the rerouted block"
-    write_db $build_dir/12_eco.odb
+    write_swaps $block $masters $build_dir/12_eco_swaps.tsv
     puts "eco: swap done"
+    exit
+}
+
+# Make the listed swaps on the routed database
+# The database is read alone, so no wire is touched. A swap keeps the cell's footprint and pins.
+if {$step eq "apply"} {
+    if {![file exists $build_dir/12_eco_swaps.tsv]} {
+        puts "eco: no swap to make"
+        exit
+    }
+    set database $build_dir/11_route.odb
+    if {[file exists $build_dir/12_eco.odb]} {
+        set database $build_dir/12_eco.odb
+    }
+    read_db $database
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set file [open $build_dir/12_eco_swaps.tsv]
+    set count 0
+    while {[gets $file line] >= 0} {
+        lassign [split $line \t] name master_name
+        set inst [$block findInst $name]
+        set master [$db findMaster $master_name]
+        if {$inst eq "NULL" || $master eq "NULL"} {
+            error "swap $name to $master_name: no such cell or master"
+        }
+        if {![$inst swapMaster $master]} {
+            error "swap $name to $master_name failed"
+        }
+        incr count
+    }
+    close $file
+    write_db $build_dir/12_eco.odb
+    puts "eco: $count swaps made on [file tail $database], written to 12_eco.odb"
     exit
 }
 
