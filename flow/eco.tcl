@@ -81,15 +81,18 @@ if {$step eq "repair"} {
     # block needs no routing. On the first routed block this alone took setup from -61.5 ps to
     # +5.0 ps with 65 swaps (run r07). The global router loads its routes from the guides before
     # the first edit, since a swap otherwise crashes in its callback; the parasitics are read
-    # again after that, so timing stays on the extracted wires.
+    # again after that. A swapped cell's nets are estimated from placement once it changes, which
+    # reads better than their routed wires: run r10's swaps reached +5.1 ps here and -11.7 ps once
+    # made on the database and extracted. The margin of 30 ps covers that.
     grt::have_routes
     est::set_parasitics_src placement
     foreach corner {slow fast} {
         read_spef -corner $corner $build_dir/11_route.spef
     }
     set masters [cell_masters $block]
+    set swap_margin 30
     if {$setup_slack < 0} {
-        repair_timing -setup -setup_margin 5 -sequence vt_swap
+        repair_timing -setup -setup_margin $swap_margin -sequence vt_swap
         report_corners "after threshold-voltage swaps"
         set setup_slack [sta::worst_slack_scene [sta::find_scene slow] max]
     }
@@ -207,7 +210,8 @@ if {$step eq "swap"} {
     }
     set block [ord::get_db_block]
     set masters [cell_masters $block]
-    repair_timing -setup -setup_margin 5 -sequence vt_swap
+    set swap_margin 30
+    repair_timing -setup -setup_margin $swap_margin -sequence vt_swap
     report_corners "after threshold-voltage swaps on the rerouted block"
     write_swaps $block $masters $build_dir/12_eco_swaps.tsv
     puts "eco: swap done"
