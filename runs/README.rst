@@ -108,3 +108,13 @@ says otherwise. A dash means that the figure does not exist at that stage.
      - 0 router markers, 0 judged deck markers (69 of 345 windows), 2 open nets
      - 31,418 die, 56.0% utilization
      - `r09 <r09_full_run.rst>`_
+   * - r10
+     - 57a8124
+     - whole flow to GDS and the views, ECO by swaps only; whole sign-off (SIGNOFF PASS, 28 passed)
+     - +0.6
+     - 0
+     - +6.6 (FF)
+     - 0
+     - 0 router markers, 0 judged deck markers (69 of 345 windows), no open net
+     - 31,418 die, 57.9% utilization
+     - `r10 <r10_full_run.rst>`_

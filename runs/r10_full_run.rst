@@ -1,9 +1,10 @@
 r10: full run with the SRAM grid, hold and ECO fixes, and the whole sign-off
 ============================================================================
 
-Built by ``make views`` from synthesis, then ``signoff run
-signoff/soria_mdr.toml -j 12 --record`` whole. Four changes came from the
-misses of run r09.
+Built by ``make views`` from synthesis at commit 57a8124, then ``signoff run
+signoff/soria_mdr.toml -j 12 --record`` whole: SIGNOFF PASS, 28 checks passed,
+none open, none failed (runs/signoff.csv). Four changes came from the misses
+of run r09.
 
 - Grid. A column now spans the macros of both rows and gets an M9 pair for
   every 8 um of its width. In r09 the tone table (16.7 um wide, below the
@@ -60,24 +61,37 @@ misses of run r09.
      - r10
    * - setup func SS (ps)
      - -23.0
-     - SIGNOFF_SETUP_SS
+     - +0.6
    * - hold func FF (ps)
      - +1.7
-     - SIGNOFF_HOLD_FF
+     - +6.6
    * - open nets
      - 2
-     - SIGNOFF_OPENS
+     - 0
    * - IR drop VDD / VSS
      - within 3% / 3.32%
-     - SIGNOFF_IR
+     - 1.41% / 1.82%
    * - clock-pin slew at TT (ps)
      - 69.5
-     - SIGNOFF_SLEW
+     - 33.3
    * - ECO
      - repair, full reroute (20 min)
      - threshold-voltage swaps only, no routing
 
 The detailed route took 55 minutes against about 25 in r09, with six rounds
 instead of four; the added M9 pairs bring more stacks through M3 to M7.
+
+Sign-off figures: die 31,418 um2 (224.208 x 140.130 um), 57.9% utilization,
+87,563 placed cells; setup func SS +0.6 ps, TT +203.9, FF +265.5; shift SS
++627.5, TT +723.7, FF +776.2; hold func and shift SS +45.6 ps, TT +29.3,
+FF +6.6; DRC 0 judged markers (69 of 345 windows), 0 router markers, no open
+net; IR drop VDD 1.41%, VSS 1.82% (12.8 mV); power 70.3 mW on the workload
+(SRAMs 52.6, clock 3.2, leakage 1.34); clock skew 67.1 ps, latency 0.273 ns
+at SS, worst clock-pin slew 33.3 ps at TT. The project's own checks (``make
+checks``) pass on this database: latency 7 on 65 pairs, slices worst 0.54 um,
+SLVT 0 of 87,563 cells, scan shift through 9 chains, four-state reset.
+
+Setup at SS passes by 0.6 ps, which leaves no margin; a later run should aim
+the swaps higher or repair more at global route.
 
 Layout picture: ``r10_final.png``.
