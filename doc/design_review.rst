@@ -232,15 +232,19 @@ ones. That covers the bench cases of R1 to R5, R9 to R11 and S1 to S5.
 
 * R3: besides the bench run ``resets``, the gate-level runs from random
   starts pass, and the four-state reset simulation (``make check-xreset``)
-  finds no control output unknown after reset in the RTL or in the placed
-  netlist.
+  finds no control output unknown after reset in the RTL or in the final
+  routed netlist of run r10. Signoff's gatesim on run r10 passes 24 of 24,
+  from random starts included.
 * R6: ``check_power_grid`` passes on VDD and VSS after the grid stage and in
-  the CI placement check. Signoff's grid and ir checks need the routed
-  database and are listed in the README with their result.
+  the CI placement check. On the routed database of run r10, signoff's grid
+  check passes (7 of 7) and its static drop is 1.41% on VDD and 1.82% on VSS
+  against 3%. In run r09 the tone table's VSS drop was 3.32%, because its
+  column had one M9 pair over the part that it shares with the narrower
+  twiddle table; each SRAM column now gets a pair for every 8 um of its
+  width.
 * R7: the slice check puts every one of the 1,192 scripted registers within
-  0.54 um of its site after detailed placement (run r04); the distance after
-  routing is in the README.
+  0.54 um of its site after routing (run r10, ``make checks``), against 2 um.
 * R8: the placed database reads 53.97% starting utilization against 54%
-  (run r04).
+  (run r04, and again with the grid of run r10 in the CI placement check).
 * P2: the latency check finds exactly seven registers from every
   ``adc_data`` pin to its ``aln_data`` pin on the placed database (run r04).
