@@ -92,3 +92,8 @@ max = 0
 [[goal]]
 figure = "bench_aligned_latency"
 max = 7
+
+# outline fixed at RTL freeze: 224.208 x 140.130 um die, 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 31419
