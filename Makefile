@@ -1,7 +1,8 @@
 # soria-mdr build
 # Every result under build/ is made from the committed files. build/ may be a link to a cache folder.
 
-PYTHON ?= python3
+# PYTHON_EXE where the machine sets it, else python3 on PATH
+PYTHON ?= $(or $(PYTHON_EXE),python3)
 SIGNOFF_CONFIG := signoff/soria_mdr.toml
 
 include tb/bench.mk

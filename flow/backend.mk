@@ -1,7 +1,7 @@
 # soria_mdr clock tree, routing and finishing
 # Included after flow.mk, whose flow_stage macro, FLOW_BUILD and FLOW_TCL these stages share.
 
-FLOW_PYTHON   ?= python3
+FLOW_PYTHON   ?= $(or $(PYTHON_EXE),python3)
 KLAYOUT       ?= klayout
 FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
 FLOW_LEFS     := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \

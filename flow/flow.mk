@@ -5,7 +5,9 @@
 
 FLOW_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_BUILD   ?= $(FLOW_ROOT)/build/flow
-FLOW_HOME    ?= /opt/orfs/flow
+# FLOW_HOME comes from the environment and names the OpenROAD-flow-scripts flow folder. Every
+# stage stops with a message when it is unset, rather than read another install's platform.
+FLOW_HOME_CHECK = $(if $(FLOW_HOME),,$(error FLOW_HOME is unset: set it to the OpenROAD-flow-scripts flow folder, which holds platforms/asap7))
 FLOW_RTL     ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
 FLOW_THREADS := 8
 OPENROAD     ?= openroad
@@ -23,7 +25,7 @@ FLOW_COMMON  := $(FLOW_ROOT)/flow/settings.tcl $(FLOW_ROOT)/constraints/func.sdc
 #   $(1) stage name, $(2) input files, $(3) output file, $(4) command
 # The command's full output goes to build/flow/logs, and the progress lines to the terminal.
 define flow_stage
-	@mkdir -p $(FLOW_BUILD)/logs
+	@$(FLOW_HOME_CHECK)mkdir -p $(FLOW_BUILD)/logs
 	@hash=$$( { cat $(2); echo '$(4)'; } | sha256sum | cut -c1-64 ); \
 	stamp=$(FLOW_BUILD)/$(1).stamp; \
 	if [ -f $(3) ] && [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$hash" ]; then \

@@ -7,10 +7,13 @@ if {[info exists ::env(FLOW_BUILD)]} {
 } else {
     set build_dir $project_dir/build/flow
 }
-if {[info exists ::env(FLOW_HOME)]} {
-    set platform_dir $::env(FLOW_HOME)/platforms/asap7
-} else {
-    set platform_dir /opt/orfs/flow/platforms/asap7
+# FLOW_HOME names the OpenROAD-flow-scripts flow folder, whose platforms/asap7 holds the kit's views.
+if {![info exists ::env(FLOW_HOME)] || $::env(FLOW_HOME) eq ""} {
+    error "FLOW_HOME is unset: set it to the OpenROAD-flow-scripts flow folder (the one that holds platforms/asap7)"
+}
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+if {![file isdirectory $platform_dir]} {
+    error "FLOW_HOME=$::env(FLOW_HOME) has no platforms/asap7"
 }
 set synth_dir $build_dir/orfs/results/asap7/soria_mdr/base
 set synth_report $build_dir/orfs/reports/asap7/soria_mdr/base/synth_stat.txt

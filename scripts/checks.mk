@@ -3,9 +3,8 @@
 CHECKS_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECKS_BUILD   ?= $(CHECKS_ROOT)/build/checks
 CHECKS_TIMEOUT ?= 900
-FLOW_HOME      ?= /opt/orfs/flow
 OPENROAD       ?= openroad
-PYTHON         ?= python3
+PYTHON         ?= $(or $(PYTHON_EXE),python3)
 
 # inputs
 # NETLIST given on the command line is used by check-scan too. Without it, check-scan writes a
@@ -27,7 +26,7 @@ CHECKS_TCL = CHECK_DATABASE=$(1) $(OPENROAD) -no_init -no_splash -exit $(CHECKS_
 # time-out or a check that stopped early fails.
 #   $(1) the prefix of the check's lines, $(2) command
 define checks_run
-	@mkdir -p $(CHECKS_BUILD)
+	@$(FLOW_HOME_CHECK)mkdir -p $(CHECKS_BUILD)
 	@{ cd $(CHECKS_ROOT) && timeout $(CHECKS_TIMEOUT) env $(2) 2>&1; echo $$? > $(CHECKS_BUILD)/$(1).status; } \
 	    | tee $(CHECKS_BUILD)/$(1).log
 	@status=$$(cat $(CHECKS_BUILD)/$(1).status); \

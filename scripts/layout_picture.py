@@ -11,7 +11,9 @@ import klayout.lay as lay
 
 def_path, png_path = sys.argv[1], sys.argv[2]
 width = int(sys.argv[3]) if len(sys.argv) > 3 else 1200
-platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
+if not os.environ.get("FLOW_HOME"):
+    sys.exit("picture: FLOW_HOME is unset: set it to the OpenROAD-flow-scripts flow folder")
+platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 
 # read the DEF with the technology and cell views
 print(f"picture: reading {def_path}")
