@@ -6,6 +6,7 @@ PYTHON ?= $(or $(PYTHON_EXE),python3)
 SIGNOFF_CONFIG := signoff/soria_mdr.toml
 
 include tb/bench.mk
+include tb/witness.mk
 include flow/flow.mk
 include flow/backend.mk
 include scripts/checks.mk
@@ -38,7 +39,7 @@ ci-signoff:
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/6_place.odb --out build/signoff/early
 
-ci: model-test ci-signoff place-check ci-early
+ci: model-test bench-witness witness-demo ci-signoff place-check ci-early
 
 # Whole sign-off: every stage from the sources to GDS and the views, the signoff command, then the
 # project's own checks on the routed database and the final netlist. It fails if any of them fails.
