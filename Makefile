@@ -10,6 +10,7 @@ include tb/witness.mk
 include flow/flow.mk
 include flow/backend.mk
 include scripts/checks.mk
+include scripts/picture.mk
 
 .PHONY: all model-test ci ci-signoff ci-early help signoff
 
@@ -24,6 +25,7 @@ help:
 	@echo "make detail         repair and detailed placement"
 	@echo "make views          clock tree, routing, ECO, GDS and the hand-off views"
 	@echo "make signoff        every stage from the sources, signoff whole, then the own checks"
+	@echo "make picture        layout picture coloured by unit (DB=...)"
 	@echo "make checks         own checks: latency, slices, SLVT, scan shift, four-state reset"
 
 # reference model
