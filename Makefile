@@ -11,6 +11,7 @@ include flow/flow.mk
 include flow/backend.mk
 include scripts/checks.mk
 include scripts/picture.mk
+include scripts/analysis.mk
 
 .PHONY: all model-test ci ci-signoff ci-early help signoff
 

@@ -33,10 +33,16 @@ route: groute
 	$(call flow_stage,route,$(FLOW_BUILD)/groute.stamp $(FLOW_ROOT)/flow/route.tcl $(FLOW_COMMON),$(FLOW_BUILD)/11_route.odb,\
 	    FLOW_ROUTE=detail $(call FLOW_TCL,route))
 
+# The swap rounds end when the extracted block meets setup and hold at both corners, and the stage
+# fails if five rounds don't get there.
 eco: route
 	$(call flow_stage,eco,$(FLOW_BUILD)/route.stamp $(FLOW_ROOT)/flow/eco.tcl $(FLOW_COMMON),$(FLOW_BUILD)/12_eco.odb,\
 	    FLOW_ECO=repair $(call FLOW_TCL,eco) && FLOW_ECO=route $(call FLOW_TCL,eco) && \
-	    FLOW_ECO=swap $(call FLOW_TCL,eco) && FLOW_ECO=apply $(call FLOW_TCL,eco))
+	    for round in 1 2 3 4 5; do \
+	        FLOW_ECO=swap $(call FLOW_TCL,eco) || exit 1; \
+	        if [ -f $(FLOW_BUILD)/12_eco.closed ]; then break; fi; \
+	        FLOW_ECO=apply $(call FLOW_TCL,eco) || exit 1; \
+	    done && test -f $(FLOW_BUILD)/12_eco.closed)
 
 finish: eco
 	$(call flow_stage,finish,$(FLOW_BUILD)/eco.stamp $(FLOW_ROOT)/flow/finish.tcl $(FLOW_COMMON),$(FLOW_BUILD)/6_final.gds,\

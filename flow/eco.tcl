@@ -1,9 +1,9 @@
 # soria_mdr timing ECO
-# FLOW_ECO selects the step: repair edits the routed block and writes 12_eco_placed.odb, route
-# routes what the repair changed and writes 12_eco.odb, swap mends setup on the rerouted block
-# by threshold-voltage swaps alone, and apply makes the swaps on the routed database. When nothing
-# fails the repair step writes 12_eco.odb itself, and when swaps alone mend it the route and swap
-# steps have nothing to do.
+# FLOW_ECO selects the step. repair passes the routed block and its parasitics on when only setup
+# fails, and otherwise edits the block and writes 12_eco_placed.odb, which route routes and
+# extracts. swap and apply then alternate: swap times 12_eco.odb on its extracted parasitics and
+# either marks it closed or lists threshold-voltage swaps, and apply makes them on the database
+# and extracts it again.
 source [file join [file dirname [info script]] settings.tcl]
 
 set step repair
@@ -56,49 +56,25 @@ if {$step eq "repair"} {
     load_stage $build_dir/11_route.odb
     set block [ord::get_db_block]
     file delete $build_dir/12_eco_placed.odb $build_dir/12_eco.odb $build_dir/12_eco.spef \
-        $build_dir/12_eco_swaps.tsv
+        $build_dir/12_eco_swaps.tsv $build_dir/12_eco.closed
 
     # Time on the extracted parasitics of the route stage
     foreach corner {slow fast} {
         read_spef -corner $corner $build_dir/11_route.spef
     }
     report_corners "routed"
-    set setup_slack [sta::worst_slack_scene [sta::find_scene slow] max]
     set hold_slack [expr {min([sta::worst_slack_scene [sta::find_scene slow] min],
         [sta::worst_slack_scene [sta::find_scene fast] min])}]
     set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
     puts "eco: $electrical slew and capacitance violations"
 
-    # Pass the routed block through when nothing fails
-    if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
+    # Pass the routed block on when only setup fails, or nothing
+    # Setup alone is mended by threshold-voltage swaps in the swap rounds below, which keep every
+    # wire, so the routed block and its extracted parasitics are their starting point.
+    if {$hold_slack >= 0 && $electrical == 0} {
         file copy $build_dir/11_route.odb $build_dir/12_eco.odb
-        puts "eco: no violation, 12_eco.odb is the routed block"
-        exit
-    }
-
-    # Swap threshold voltages first
-    # A swap keeps the cell's footprint and pins, so the routed wires stay as they are and the
-    # block needs no routing. On the first routed block this alone took setup from -61.5 ps to
-    # +5.0 ps with 65 swaps (run r07). The global router loads its routes from the guides before
-    # the first edit, since a swap otherwise crashes in its callback; the parasitics are read
-    # again after that. A swapped cell's nets are estimated from placement once it changes, which
-    # reads better than their routed wires: run r10's swaps reached +5.1 ps here and -11.7 ps once
-    # made on the database and extracted. The margin of 30 ps covers that.
-    grt::have_routes
-    est::set_parasitics_src placement
-    foreach corner {slow fast} {
-        read_spef -corner $corner $build_dir/11_route.spef
-    }
-    set masters [cell_masters $block]
-    set swap_margin 30
-    if {$setup_slack < 0} {
-        repair_timing -setup -setup_margin $swap_margin -sequence vt_swap
-        report_corners "after threshold-voltage swaps"
-        set setup_slack [sta::worst_slack_scene [sta::find_scene slow] max]
-    }
-    if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
-        write_swaps $block $masters $build_dir/12_eco_swaps.tsv
-        puts "eco: threshold-voltage swaps only, the routed block needs no routing"
+        file copy $build_dir/11_route.spef $build_dir/12_eco.spef
+        puts "eco: no hold or electrical violation, 12_eco.odb is the routed block"
         exit
     }
 
@@ -119,12 +95,12 @@ if {$step eq "repair"} {
     # The global router loads its routes from the guides before the first edit, since a resize
     # otherwise crashes in its callback. Incremental routing is not used, because it can't
     # rebuild some detail-routed nets from their guides (RSZ-0074), so changed nets are
-    # estimated from placement and routed in the next step. The setup margin covers what the
-    # estimate misses: one round read +2 ps after repair and -24 ps once routed. Slew comes
-    # first, because the routed wires took 378 pins over the 320 ps limit at SS.
+    # estimated from placement and routed in the next step, and the swap rounds after it close
+    # setup on the extraction of the new routes. Slew comes first, because the routed wires took
+    # 378 pins over the 320 ps limit at SS.
     est::set_parasitics_src placement
     repair_design
-    repair_timing -setup -setup_margin 25 -repair_tns 100
+    repair_timing -setup -repair_tns 100
     repair_timing -hold -hold_margin 5
     connect_supplies
 
@@ -189,47 +165,61 @@ if {$step eq "repair"} {
     exit
 }
 
-# Swap threshold voltages on the rerouted block
-# The new routes of the route step cost setup again: on run r09 they took SS from +6.1 ps after
-# the swaps to -23.0 ps. Swaps on the extracted wires need no routing, so they close that here.
+# Swap threshold voltages on extracted parasitics
+# Each round reads the block and the parasitics that were extracted from it. The resizer
+# re-estimates the nets of every cell that it swaps from placement, which read 17 ps better than
+# extracted in run r10, so after each pass the extracted parasitics are read again. A swap keeps
+# the footprint and every wire, so they stay exact, and the pass repeats until the slow corner
+# meets setup on them. The apply step then makes the swaps on the database and extracts it again,
+# and the next round starts from that extraction. The round that finds setup and hold met
+# marks the block closed.
 if {$step eq "swap"} {
-    if {![file exists $build_dir/12_eco.spef]} {
-        puts "eco: nothing was rerouted"
-        exit
-    }
     load_stage $build_dir/12_eco.odb
-    grt::have_routes
-    est::set_parasitics_src placement
-    foreach corner {slow fast} {
-        read_spef -corner $corner $build_dir/12_eco.spef
+    file delete $build_dir/12_eco_swaps.tsv
+    proc read_extracted {} {
+        global build_dir
+        foreach corner {slow fast} {
+            read_spef -corner $corner $build_dir/12_eco.spef
+        }
     }
-    report_corners "rerouted"
-    if {[sta::worst_slack_scene [sta::find_scene slow] max] >= 0} {
-        puts "eco: no setup violation after the reroute"
+    read_extracted
+    report_corners "extracted"
+    proc closed {} {
+        expr {[sta::worst_slack_scene [sta::find_scene slow] max] >= 0
+            && [sta::worst_slack_scene [sta::find_scene slow] min] >= 0
+            && [sta::worst_slack_scene [sta::find_scene fast] min] >= 0}
+    }
+    if {[closed]} {
+        set file [open $build_dir/12_eco.closed w]
+        close $file
+        puts "eco: closed on extracted parasitics"
         exit
     }
+    if {[sta::worst_slack_scene [sta::find_scene slow] max] >= 0} {
+        error "eco: setup met but hold missed after the swaps, which threshold-voltage swaps can't mend"
+    }
+
     set block [ord::get_db_block]
     set masters [cell_masters $block]
-    set swap_margin 30
-    repair_timing -setup -setup_margin $swap_margin -sequence vt_swap
-    report_corners "after threshold-voltage swaps on the rerouted block"
+    grt::have_routes
+    for {set pass 1} {$pass <= 4} {incr pass} {
+        repair_timing -setup -setup_margin 0 -sequence vt_swap
+        read_extracted
+        report_corners "swap pass $pass, extracted parasitics"
+        if {[sta::worst_slack_scene [sta::find_scene slow] max] >= 0} break
+    }
     write_swaps $block $masters $build_dir/12_eco_swaps.tsv
     puts "eco: swap done"
     exit
 }
 
-# Make the listed swaps on the routed database
+# Make the listed swaps on the database and extract it again
 # The database is read alone, so no wire is touched. A swap keeps the cell's footprint and pins.
 if {$step eq "apply"} {
     if {![file exists $build_dir/12_eco_swaps.tsv]} {
-        puts "eco: no swap to make"
-        exit
+        error "eco: no swap list"
     }
-    set database $build_dir/11_route.odb
-    if {[file exists $build_dir/12_eco.odb]} {
-        set database $build_dir/12_eco.odb
-    }
-    read_db $database
+    read_db $build_dir/12_eco.odb
     set block [ord::get_db_block]
     set db [ord::get_db]
     set file [open $build_dir/12_eco_swaps.tsv]
@@ -247,8 +237,14 @@ if {$step eq "apply"} {
         incr count
     }
     close $file
+    if {$count == 0} {
+        error "eco: the swap list is empty, so the round can't gain"
+    }
     write_db $build_dir/12_eco.odb
-    puts "eco: $count swaps made on [file tail $database], written to 12_eco.odb"
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build_dir/12_eco.spef
+    puts "eco: $count swaps made and extracted"
     exit
 }
 

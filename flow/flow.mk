@@ -19,7 +19,7 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 FLOW_SYNTH_DB := $(FLOW_BUILD)/orfs/results/asap7/soria_mdr/base/1_synth.odb
 
 FLOW_TCL     = $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit $(FLOW_ROOT)/flow/$(1).tcl
-FLOW_COMMON  := $(FLOW_ROOT)/flow/settings.tcl $(FLOW_ROOT)/constraints/func.sdc
+FLOW_COMMON  := $(FLOW_ROOT)/flow/settings.tcl $(FLOW_ROOT)/flow/layer_rc.tcl $(FLOW_ROOT)/constraints/func.sdc
 
 # Run one stage if its inputs changed
 #   $(1) stage name, $(2) input files, $(3) output file, $(4) command

@@ -58,9 +58,10 @@ if {$step eq "global"} {
     detailed_placement
     global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_design.rpt
     estimate_parasitics -global_routing
-    # The setup margin covers what the router adds: the first full route read -61.5 ps on the
-    # extracted wires against -5.9 ps estimated here (run r06), on long register-read wires.
-    repair_timing -setup -setup_margin 25 -repair_tns 100
+    # No setup margin is kept for the router. The estimate reads the layer values fitted to
+    # extraction (layer_rc.tcl), which on run r10's twenty worst endpoints read 13 ps worse than
+    # extracted on average, where the platform's values had read 73 ps better.
+    repair_timing -setup -repair_tns 100
     # The hold margin covers what the router takes: with 10 ps here, the routed block read
     # -3.0 ps at FF, and those few picoseconds sent the ECO down the path of new cells and a
     # full reroute (run r09). The delay cells are freed for it, as in the clock tree stage.

@@ -81,6 +81,10 @@ proc load_stage {database {mode func}} {
     read_db $database
     read_sdc $project_dir/constraints/$mode.sdc
     source $platform_dir/setRC.tcl
+    # The platform's layer capacitance read 13 to 30% below extraction on the long M5 to M7 nets
+    # of this block's critical paths (run r10), so the estimate takes values fitted to extraction.
+    global flow_dir
+    source $flow_dir/layer_rc.tcl
     # The platform gives M8 and M9 no resistance, which stops the drop analysis.
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3

@@ -1,0 +1,126 @@
+# Layer values for the wire estimate, fitted to extraction
+#
+# Usage: python fit_layer_rc.py DATA_FOLDER SPEF OUTPUT_TCL
+# DATA_FOLDER holds caps.tsv and lengths.csv from layer_rc_data.tcl, and SPEF is the extraction
+# that they were read against. For the nets of at least 20 um that run mostly (80%) on one layer,
+# the extracted wire capacitance is divided by the global-route length on that layer, and so is
+# the extracted resistance of those with two pins, vias included. The 75th percentile of the
+# capacitance and the median of the resistance replace the platform's values where they exceed
+# them, so that three long nets in four are estimated at or above their extracted load.
+
+import re
+import sys
+
+import numpy as np
+
+PLATFORM = {'M2': 0.184542, 'M3': 0.153955, 'M4': 0.189434, 'M5': 0.171593,
+            'M6': 0.176146, 'M7': 0.147030}
+PLATFORM_RESISTANCE = {'M2': 46.2311, 'M3': 36.3251, 'M4': 20.3083, 'M5': 19.3005,
+                       'M6': 11.8619, 'M7': 12.5311}
+LAYERS = ['M1', 'M2', 'M3', 'M4', 'M5', 'M6', 'M7']
+MIN_LENGTH = 20.0
+SHARE = 0.8
+PERCENTILE = 75
+MIN_NETS = 50
+
+
+def fail(message):
+    print(f'layer_rc: FAIL, {message}')
+    sys.exit(1)
+
+
+if len(sys.argv) != 4:
+    fail('usage: fit_layer_rc.py DATA_FOLDER SPEF OUTPUT_TCL')
+folder, spef, output = sys.argv[1], sys.argv[2], sys.argv[3]
+
+# Read the data
+extracted = {}
+for line in open(f'{folder}/caps.tsv'):
+    fields = line.rstrip('\n').split('\t')
+    if len(fields) < 3:
+        fail(f'unparsed line in caps.tsv: {line!r}')
+    extracted[fields[0]] = float(fields[2]) * 1e15
+lengths = {}
+pins = {}
+for line in open(f'{folder}/lengths.csv'):
+    fields = line.split()
+    if fields[0] == 'tool':
+        continue
+    if len(fields) < 14:
+        fail(f'unparsed line in lengths.csv: {line!r}')
+    if fields[0] == 'grt:':
+        lengths[fields[1]] = [float(value) for value in fields[5:12]]
+        pins[fields[1]] = int(fields[3])
+print(f'layer_rc: {len(extracted)} nets extracted, {len(lengths)} routed globally')
+
+# Sum the resistors of each net in the SPEF
+resistance = {}
+name_map = {}
+net = None
+section = None
+with open(spef) as file:
+    for line in file:
+        if line.startswith('*D_NET'):
+            key = line.split()[1]
+            net = name_map.get(key, key).replace('\\', '')
+            resistance[net] = 0.0
+            section = None
+        elif line.startswith('*RES'):
+            section = 'res'
+        elif line.startswith('*END'):
+            net = None
+        elif line.startswith('*'):
+            match = re.match(r'\*(\d+) (\S+)', line)
+            if match and net is None:
+                name_map['*' + match.group(1)] = match.group(2)
+            section = None
+        elif net is not None and section == 'res':
+            fields = line.split()
+            if len(fields) < 4:
+                fail(f'unparsed resistor in {spef}: {line!r}')
+            resistance[net] += float(fields[3])
+if not resistance:
+    fail(f'no net in {spef}')
+print(f'layer_rc: {len(resistance)} nets in {spef}')
+
+# Fit each layer
+names = [name for name in extracted if name in lengths]
+length = np.array([lengths[name] for name in names])
+capacitance = np.array([extracted[name] for name in names])
+total = length.sum(axis=1)
+lines = []
+for index, layer in enumerate(LAYERS):
+    if layer not in PLATFORM:
+        continue
+    chosen = (total >= MIN_LENGTH) & (length[:, index] >= SHARE * total)
+    count = int(chosen.sum())
+    if count < MIN_NETS:
+        print(f'layer_rc: {layer} {count} nets, too few, platform value kept')
+        continue
+    per_um = capacitance[chosen] / length[chosen, index]
+    value = float(np.percentile(per_um, PERCENTILE))
+    print(f'layer_rc: {layer} {count} nets, capacitance median {np.median(per_um):.4f} fF/um, '
+          f'p{PERCENTILE} {value:.4f}, platform {PLATFORM[layer]:.4f}')
+    # set_layer_rc sets an omitted value to zero, so both are always given
+    layer_capacitance = max(value, PLATFORM[layer])
+    layer_resistance = PLATFORM_RESISTANCE[layer]
+    two_pin = [position for position in np.flatnonzero(chosen)
+               if pins[names[position]] == 2 and names[position] in resistance]
+    if len(two_pin) >= MIN_NETS:
+        ohms = np.array([resistance[names[position]] / total[position] for position in two_pin])
+        median = float(np.median(ohms))
+        print(f'layer_rc: {layer} {len(two_pin)} two-pin nets, resistance median {median:.1f} ohm/um, '
+              f'platform {PLATFORM_RESISTANCE[layer]:.1f}')
+        layer_resistance = max(median, PLATFORM_RESISTANCE[layer])
+    if layer_capacitance > PLATFORM[layer] or layer_resistance > PLATFORM_RESISTANCE[layer]:
+        lines.append(f'set_layer_rc -layer {layer} -resistance {layer_resistance / 1000:.5f} '
+                     f'-capacitance {layer_capacitance:.4f}')
+if not lines:
+    fail('no layer to change')
+
+with open(output, 'w') as file:
+    file.write('# Layer values for the wire estimate\n')
+    file.write('# Generated by scripts/fit_layer_rc.py (make layer-rc) from the routed block of run r10\n')
+    file.write('# and its extraction; runs/r11_correlation.rst gives the data.\n')
+    file.write('\n'.join(lines) + '\n')
+print(f'layer_rc: wrote {output}')
