@@ -107,7 +107,7 @@ def locations(path):
     try:
         for line in open(path):
             name, x, y = line.rstrip('\n').split('\t')
-            places[name] = (float(x), float(y))
+            places[name.replace('\\', '')] = (float(x), float(y))
     except (OSError, ValueError) as error:
         fail(f'cannot read locations {path}: {error}')
     return places
@@ -118,6 +118,21 @@ def place_of(places, point):
     if name in places:
         return '%.0f, %.0f' % places[name]
     return 'port'
+
+
+def simple_table(header, rows):
+    """An RST simple table, names in literals."""
+    widths = [max(len(str(row[column])) for row in [header] + rows) for column in range(len(header))]
+    rule = '  '.join('=' * width for width in widths)
+    lines = [rule, '  '.join(str(value).ljust(width) for value, width in zip(header, widths)).rstrip(), rule]
+    for row in rows:
+        lines.append('  '.join(str(value).ljust(width) for value, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return lines
+
+
+def literal(name):
+    return f'``{name}``'
 
 
 def worst_table(report, count, title):
@@ -133,11 +148,10 @@ def worst_table(report, count, title):
                      f'{cell:.1f}', f'{wire:.1f}',
                      f"{place_of(places, path['data'][0]['pin'])} to {place_of(places, path['data'][-1]['pin'])}",
                      risk_of(start_unit, end_unit)])
-    header = ['start', 'end', 'units', 'slack (ps)', 'cell (ps)', 'wire (ps)', 'from, to (um)', 'known risk']
-    lines = [f'.. list-table:: {title}', '   :header-rows: 1', '']
-    for row in [header] + rows:
-        lines.append(f'   * - {row[0]}')
-        lines += [f'     - {value}' for value in row[1:]]
+    header = ['start', 'end', 'units', 'slack', 'cell', 'wire', 'from, to (um)', 'known risk']
+    for row in rows:
+        row[0], row[1] = literal(row[0]), literal(row[1])
+    lines = ['', title, ''] + simple_table(header, rows)
     print(f'paths: {len(rows)} paths from {report}', file=sys.stderr)
     return '\n'.join(lines) + '\n'
 
@@ -145,8 +159,7 @@ def worst_table(report, count, title):
 def correlate_table(estimated_report, extracted_report, count):
     extracted = sorted(parse(extracted_report), key=lambda path: path['slack'])[:count]
     estimated = {path['end']: path for path in parse(estimated_report)}
-    header = ['end', 'estimated (ps)', 'extracted (ps)', 'loss (ps)', 'cell', 'wire', 'launch clock',
-              'capture clock']
+    header = ['end', 'estimated', 'extracted', 'loss', 'cell', 'wire', 'launch', 'capture']
     rows = []
     totals = [0.0] * 6
     for path in extracted:
@@ -162,10 +175,9 @@ def correlate_table(estimated_report, extracted_report, count):
                  other['capture_clock'] - path['capture_clock']]
         totals = [total + part for total, part in zip(totals, [other['slack'], path['slack']] + parts[:1] + parts[1:4])]
         rows.append([path['end'], f"{other['slack']:+.1f}", f"{path['slack']:+.1f}"] + [f'{part:+.1f}' for part in parts])
-    lines = ['.. list-table::', '   :header-rows: 1', '']
-    for row in [header] + rows:
-        lines.append(f'   * - {row[0]}')
-        lines += [f'     - {value}' for value in row[1:]]
+    for row in rows:
+        row[0] = literal(row[0])
+    lines = simple_table(header, rows)
     mean = [total / len(rows) for total in totals]
     lines.append('')
     lines.append(f'Mean over {len(rows)} endpoints: estimated {mean[0]:+.1f} ps, extracted {mean[1]:+.1f} ps, '
