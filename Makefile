@@ -10,6 +10,7 @@ include tb/witness.mk
 include flow/flow.mk
 include flow/backend.mk
 include scripts/checks.mk
+include scripts/views.mk
 include scripts/picture.mk
 include scripts/analysis.mk
 
@@ -27,6 +28,7 @@ help:
 	@echo "make views          clock tree, routing, ECO, GDS and the hand-off views"
 	@echo "make signoff        every stage from the sources, signoff whole, then the own checks"
 	@echo "make picture        layout picture coloured by unit (DB=...)"
+	@echo "make views-check    read each hand-off view back in OpenROAD, OpenSTA and KLayout"
 	@echo "make checks         own checks: latency, slices, SLVT, scan shift, four-state reset"
 
 # reference model
@@ -45,11 +47,13 @@ ci-early: place
 ci: model-test bench-witness witness-demo ci-signoff place-check ci-early
 
 # Whole sign-off: every stage from the sources to GDS and the views, the signoff command, then the
-# project's own checks on the routed database and the final netlist. It fails if any of them fails.
+# project's own checks on the routed database and the final netlist, and the read-back of the
+# views, which compares their timing with the signoff command's. It fails if any of them fails.
 signoff: views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
 	$(MAKE) place-check || status=1; \
 	$(MAKE) checks DB=$(FLOW_BUILD)/6_final.odb NETLIST=$(FLOW_BUILD)/6_final.v || status=1; \
+	$(MAKE) views-check || status=1; \
 	if [ $$status != 0 ]; then echo "signoff: a check failed"; fi; \
 	exit $$status

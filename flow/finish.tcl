@@ -15,19 +15,25 @@ file mkdir $views_dir
 # Liberty view of one corner
 # Only that corner's libraries are loaded, because with several the fast view takes the slow
 # clock-to-output. The SDC is read without set_driving_cell, which write_timing_model would
-# otherwise count into every arc of the clock ports.
+# otherwise count into every arc of the clock ports, and without the case analysis on scan_en,
+# which would leave that port with no arc. It is read after the parasitics, because the port
+# delays refer to the register at the mean clock arrival, which moves once the wires are known.
 if {$view in {slow typical fast}} {
     set corner_process [dict create $view [dict get {slow SS typical TT fast FF} $view]]
     read_libraries
     read_db $build_dir/6_final.odb
+    read_spef $build_dir/6_final.spef
     set sdc_file [open $project_dir/constraints/func.sdc]
     set sdc_text [read $sdc_file]
     close $sdc_file
-    set sdc_file [open $views_dir/func_no_drivers.sdc w]
-    puts $sdc_file [regsub -all -line {^set_driving_cell .*$} $sdc_text {}]
+    set sdc_text [regsub -all -line {^set_driving_cell .*$} $sdc_text {}]
+    if {[regsub -all -line {^set_case_analysis 0 \$scan_enable$} $sdc_text {} sdc_text] != 1} {
+        error "finish: no case analysis on scan_en in func.sdc to leave out"
+    }
+    set sdc_file [open $views_dir/func_for_views.sdc w]
+    puts $sdc_file $sdc_text
     close $sdc_file
-    read_sdc $views_dir/func_no_drivers.sdc
-    read_spef $build_dir/6_final.spef
+    read_sdc $views_dir/func_for_views.sdc
     set_clock_latency -source 0 [all_clocks]
     write_timing_model -library_name soria_mdr_$view -cell_name soria_mdr $views_dir/soria_mdr_$view.lib
     puts "finish: Liberty view $views_dir/soria_mdr_$view.lib"
@@ -37,6 +43,8 @@ if {$view in {slow typical fast}} {
 # SDC of the shift mode
 if {$view eq "shift"} {
     load_stage $build_dir/6_final.odb shift
+    read_spef $build_dir/6_final.spef
+    read_sdc $project_dir/constraints/shift.sdc
     write_sdc -no_timestamp $views_dir/soria_mdr_shift.sdc
     puts "finish: SDC $views_dir/soria_mdr_shift.sdc"
     exit
@@ -77,6 +85,12 @@ write_verilog -include_pwr_gnd -remove_cells $physical $build_dir/6_final_pg.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
+
+# Copy the parasitics for each corner
+# ASAP7 has one set of extraction rules, so every corner's SPEF is the same extraction.
+foreach corner {slow typical fast} {
+    file copy -force $build_dir/6_final.spef $views_dir/soria_mdr_$corner.spef
+}
 foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/6_final.spef
 }
@@ -89,7 +103,10 @@ foreach corner {slow fast} {
 }
 
 # Write the abstract and the functional SDC
+# The SDC is read again on the extracted parasitics, which move the reference register of the
+# port delays.
 write_abstract_lef -bloat_occupied_layers $views_dir/soria_mdr.lef
+read_sdc $project_dir/constraints/func.sdc
 write_sdc -no_timestamp $views_dir/soria_mdr_func.sdc
 
 puts "finish: done"
