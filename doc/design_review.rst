@@ -222,6 +222,87 @@ Later changes to the plan
      - the latency check on the placed database (every adc_data pin has
        exactly 7 registers to its aln_data pin) and the slice check.
 
+Findings on the first signed-off run
+------------------------------------
+
+A reading of run r10's results, constraints, flow scripts and run records
+found the following. No flow was run for the reading; the last column says
+what has been run since.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - C1
+     - The global-route estimate read +3.2 ps at SS and extraction -50.8 ps
+       on the same block, and the ECO closed the 54 ps by swaps aimed at a
+       guessed 30 ps margin, which landed at +0.6 ps.
+     - serious
+     - The estimate takes layer values fitted to extraction
+       (``flow/layer_rc.tcl``, from ``make layer-rc``); the global-route
+       stage keeps no margin; the ECO swaps, extracts and times in rounds
+       until SS setup and hold are met on extraction.
+     - ``make correlate`` on runs r10 and r11 (runs/r11_correlation.rst):
+       the estimate went from 73 ps optimistic to 28 ps pessimistic on the
+       20 worst endpoints, so the aim of 15 ps is not met yet. Run r11's
+       ECO closed on extraction in two rounds at +0.8 ps, equal to the
+       signoff command's figure.
+   * - C2
+     - The worst paths were not on record, so the next fix had no target.
+     - minor
+     - ``make worst-paths`` lists the ten worst setup endpoints at SS and
+       the five worst hold endpoints at FF with units, delays, locations
+       and the known risk that each belongs to.
+     - ``make worst-paths`` on run r11 (runs/r11_full_run.rst): the
+       averager's write-back and the data-window register read lead.
+   * - C3
+     - Two mutants (the transform's clock-gate enable held at 1) survived,
+       since no port shows an open gate.
+     - minor
+     - The gate witness wraps the bench and fails a gated clock edge while
+       its unit is idle; the bench itself still checks only at the ports.
+     - ``make bench-witness`` (all twelve runs pass) and ``make
+       witness-demo`` (both mutants fail the witness), in CI.
+   * - C4
+     - The README showed 77,378 synthesized and 87,563 placed cells against
+       an estimate of about 50,000 without calling it a miss.
+     - minor
+     - The row is marked missed, with the multipliers as the cause and the
+       breakdown in run r01.
+     - README table.
+   * - C5
+     - The layout picture showed every cell grey, so the data-flow
+       floorplan could not be read from it.
+     - minor
+     - ``make picture`` colours cells by unit and marks the slice
+       registers.
+     - ``make picture`` on runs r10 and r11 (runs/r11_units.png).
+   * - C6
+     - ``.ci/run`` named an interpreter under a user's home, and the flow
+       fell back to a fixed install path when FLOW_HOME was unset.
+     - minor
+     - The interpreter comes from PYTHON_EXE, else python3 on PATH; every
+       stage and check stops with a message when FLOW_HOME is unset.
+     - ``make synth`` and ``make check-slvt`` with FLOW_HOME unset stop
+       with the message; run r11 was built from a fresh clone with both
+       taken from the environment.
+   * - C7
+     - The views read back against the signoff command: every Liberty view
+       left ``scan_en`` without an arc, and the view SDCs took the port
+       delays' reference register before the parasitics were read, which put
+       their slacks up to 9.5 ps from the signoff command's.
+     - minor
+     - The Liberty views are written with ``scan_en`` free, and every view
+       SDC is read after the parasitics.
+     - ``make views-check`` on run r10's database with the views written
+       again: all eleven read-backs pass, slacks within 1.6 ps; ``make
+       views-check-demo`` catches six broken views.
+
 What has been run
 -----------------
 

@@ -118,3 +118,13 @@ says otherwise. A dash means that the figure does not exist at that stage.
      - 0 router markers, 0 judged deck markers (69 of 345 windows), no open net
      - 31,418 die, 57.9% utilization
      - `r10 <r10_full_run.rst>`_
+   * - r11
+     - e52354e
+     - ``make signoff`` from a fresh clone: layer values fitted to extraction, ECO on extracted parasitics; whole sign-off (SIGNOFF PASS, 28 passed), own checks pass
+     - +0.8
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0 router markers, 0 judged deck markers (69 of 345 windows), no open net
+     - 31,418 die, 58.3% utilization
+     - `r11 <r11_full_run.rst>`_, `correlation <r11_correlation.rst>`_
