@@ -2,16 +2,16 @@ name,figure,value
 soria_mdr,bench_aligned_latency,7
 soria_mdr,bench_overruns,0
 soria_mdr,bench_set_cycles,7853
-soria_mdr,cell_area_um2,10953.9
+soria_mdr,cell_area_um2,11048.2
 soria_mdr,core_area_um2,30636
 soria_mdr,die_area_um2,31418.3
 soria_mdr,excepted_endpoints,352
 soria_mdr,exceptions,14
-soria_mdr,hold_slack_ns,0.006614
+soria_mdr,hold_slack_ns,0.005067
 soria_mdr,max_delays_ns,1
 soria_mdr,period_ns,1
-soria_mdr,power_mw,70.3091
-soria_mdr,setup_slack_ns,0.00061
+soria_mdr,power_mw,70.5417
+soria_mdr,setup_slack_ns,0.00079
 soria_mdr,synth_cells,77378
 soria_mdr,timed_endpoints,30864
-soria_mdr,wire_length_um,562140
+soria_mdr,wire_length_um,564308
