@@ -50,6 +50,6 @@ finish: eco
 
 # Liberty views of every corner, each in a session of its own, and the shift mode's SDC
 views: finish
-	$(call flow_stage,views,$(FLOW_BUILD)/finish.stamp $(FLOW_ROOT)/flow/finish.tcl $(FLOW_COMMON) $(FLOW_ROOT)/constraints/shift.sdc,\
+	$(call flow_stage,views,$(FLOW_BUILD)/finish.stamp $(FLOW_ROOT)/flow/finish.tcl $(FLOW_ROOT)/flow/clock_gate_liberty.tcl $(FLOW_COMMON) $(FLOW_ROOT)/constraints/shift.sdc,\
 	    $(FLOW_BUILD)/views/soria_mdr_shift.sdc,\
 	    for view in slow typical fast shift; do FLOW_VIEW=$$view $(call FLOW_TCL,finish) || exit 1; done)

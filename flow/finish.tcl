@@ -41,8 +41,31 @@ if {$view in {slow typical fast}} {
 }
 
 # SDC of the shift mode
+# The shift SDC names the register nearest the mean clock arrival of each clock, so the session
+# must time the registers behind the clock gates, which scan_en at 1 holds open. The sequential
+# libraries are read as copies whose clock-gate arcs carry no condition (clock_gate_liberty.tcl);
+# with the kit's files those registers have no arrival, and the mean is taken over the rest.
 if {$view eq "shift"} {
-    load_stage $build_dir/6_final.odb shift
+    source $flow_dir/clock_gate_liberty.tcl
+    source $platform_dir/liberty_suppressions.tcl
+    define_corners {*}[dict keys $corner_process]
+    dict for {corner process} $corner_process {
+        foreach vt $vt_flavors {
+            foreach {group date suffix} $library_files {
+                set library $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_${date}.$suffix
+                if {$group eq "SEQ"} {
+                    set copy $build_dir/clock_gate_liberty/[file tail $library]
+                    puts "finish: [clock_gate_liberty $library $copy] clock-gate arcs freed in $copy"
+                    set library $copy
+                }
+                read_liberty -corner $corner $library
+            }
+        }
+        foreach sram $sram_masters {
+            read_liberty -corner $corner $platform_dir/lib/NLDM/$sram.lib
+        }
+    }
+    read_db $build_dir/6_final.odb
     read_spef $build_dir/6_final.spef
     read_sdc $project_dir/constraints/shift.sdc
     write_sdc -no_timestamp $views_dir/soria_mdr_shift.sdc

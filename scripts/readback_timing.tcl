@@ -40,8 +40,17 @@ foreach library $libraries {
         exit 1
     }
 }
+# The sequential files are read as copies whose clock-gate arcs carry no condition, since with the
+# kit's files a gate held open by scan_en in the shift mode passes no rising edge and the registers
+# behind it go untimed (flow/clock_gate_liberty.tcl).
+source [file join [file dirname [file normalize [info script]]] .. flow clock_gate_liberty.tcl]
 puts "timing: $label reading [llength $libraries] Liberty files"
 foreach library $libraries {
+    if {[string match *_SEQ_* [file tail $library]]} {
+        set copy $::env(READBACK_OUTPUT)/liberty/[file tail $library]
+        puts "timing: $label [clock_gate_liberty $library $copy] clock-gate arcs freed in [file tail $library]"
+        set library $copy
+    }
     read_liberty $library
 }
 
@@ -49,8 +58,65 @@ foreach library $libraries {
 puts "timing: $label reading $::env(READBACK_NETLIST)"
 read_verilog $::env(READBACK_NETLIST)
 link_design -no_black_boxes soria_mdr
-puts "timing: $label reading $::env(READBACK_SDC)"
-read_sdc $::env(READBACK_SDC)
+# Read the SDC view with the sign-off's reference registers
+# Every port delay counts from the clock arrival at one register (-reference_pin). The view names
+# the register that lay nearest the mean arrival when the view was written, and the sign-off
+# chooses its own at each corner; thousands of registers lie within 0.1 ps of the mean, so the two
+# are seldom the same register, and their early arrivals differ by a few picoseconds. To compare
+# like with like, the view is read with the sign-off's register of this mode and corner in place
+# of its own, taken from the sign-off's effective SDC. Every other line of the view is read as it
+# stands. The difference that the view's own register makes is printed below.
+set process_dir [file join [file dirname $::env(READBACK_SIGNOFF)] timing $mode $process]
+set effective_sdc $process_dir/effective.sdc
+if {![file exists $effective_sdc]} {
+    puts "timing: FAIL, $label has no sign-off SDC $effective_sdc"
+    exit 1
+}
+set pattern {(get_clocks \{(\w+)\}\][^\n]*-reference_pin \[get_pins \{)([^\}]+)(\}\])}
+set sdc_file [open $effective_sdc]
+set signoff_references {}
+foreach {match head clock name tail} [regexp -all -inline $pattern [read $sdc_file]] {
+    dict lappend signoff_references $clock $name
+}
+close $sdc_file
+set sdc_file [open $::env(READBACK_SDC)]
+set view_text [read $sdc_file]
+close $sdc_file
+set view_references {}
+foreach {match head clock name tail} [regexp -all -inline $pattern $view_text] {
+    dict lappend view_references $clock $name
+}
+if {[dict size $view_references] == 0} {
+    puts "timing: FAIL, $label view $::env(READBACK_SDC) has no port delay with a reference register"
+    exit 1
+}
+dict for {clock names} $view_references {
+    if {[llength [lsort -unique $names]] != 1} {
+        fail "$label view counts $clock port delays from [llength [lsort -unique $names]] registers"
+    }
+    if {![dict exists $signoff_references $clock] || [llength [lsort -unique [dict get $signoff_references $clock]]] != 1} {
+        puts "timing: FAIL, $label sign-off SDC $effective_sdc names no single $clock reference register"
+        exit 1
+    }
+    dict set view_references $clock [lindex $names 0]
+    dict set signoff_references $clock [lindex [dict get $signoff_references $clock] 0]
+}
+set count 0
+set swapped ""
+set rest $view_text
+while {[regexp -indices $pattern $rest whole head clock name tail]} {
+    set clock_name [string range $rest {*}$clock]
+    append swapped [string range $rest 0 [lindex $head 1]] [dict get $signoff_references $clock_name]
+    set rest [string range $rest [lindex $tail 0] end]
+    incr count
+}
+append swapped $rest
+set swapped_sdc $::env(READBACK_OUTPUT)/${mode}_${corner}_signoff_reference.sdc
+set sdc_file [open $swapped_sdc w]
+puts -nonewline $sdc_file $swapped
+close $sdc_file
+puts "timing: $label reading $::env(READBACK_SDC) with the sign-off's reference registers in its $count port delays"
+read_sdc $swapped_sdc
 puts "timing: $label reading $::env(READBACK_SPEF)"
 read_spef $::env(READBACK_SPEF)
 
@@ -110,26 +176,45 @@ foreach name $::env(READBACK_UNUSED_PORTS) {
     }
 }
 
-# Show where the port delays count from
-# The SDC's port delays count from the clock arrival at a reference register, which the flow chose
-# to lie near the mean of all registers. The mean comes from the sign-off helper that the source
-# constraints use, so a port path that differs from sign-off can be traced to its reference.
+# Show what the view's own reference registers change
+# The view's port paths differ from those above by the difference in clock arrival between its
+# register and the sign-off's: the late arrival for setup and the early arrival for hold.
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
-set sdc_file [open $::env(READBACK_SDC)]
-set references [regexp -all -inline {get_clocks \{(\w+)\}\][^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]} [read $sdc_file]]
-close $sdc_file
-set pairs {}
-foreach {match clock name} $references {
-    dict set pairs [list $clock $name] 1
+proc clock_arrival {name clock side} {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        return ""
+    }
+    set times {}
+    dict for {key time} [::clock_arrival::edges [lindex [$pin vertices] 0] rise $side] {
+        if {[lindex $key 0] eq $clock} {
+            lappend times $time
+        }
+    }
+    if {![llength $times]} {
+        return ""
+    }
+    return [expr {[tcl::mathfunc::[dict get {min min max max} $side] {*}$times] * 1e12}]
 }
-foreach pair [dict keys $pairs] {
-    lassign $pair clock name
+dict for {clock view_name} $view_references {
+    set signoff_name [dict get $signoff_references $clock]
     set mean [mean_clock_arrival $clock]
-    set arrival [dict get [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise] $clock]
-    set arrival [expr {[lindex $arrival 1] * 1e12}]
-    puts [format "timing: %s %s ports count from %s at %.1f ps, the registers' mean is %.1f ps (%+.1f ps)" \
-        $label $clock $name $arrival $mean [expr {$arrival - $mean}]]
+    set arrivals {}
+    foreach name [list $view_name $signoff_name] {
+        foreach side {min max} {
+            set arrival [clock_arrival $name $clock $side]
+            if {$arrival eq ""} {
+                fail "$label $clock reference register $name has no clock arrival"
+                set arrival 0.0
+            }
+            lappend arrivals $arrival
+        }
+    }
+    lassign $arrivals view_early view_late signoff_early signoff_late
+    puts [format "timing: %s %s view counts from %s at %.1f ps (the registers' mean %.1f ps), sign-off from %s; the view's register arrives %+.1f ps late and %+.1f ps early against sign-off's, and the view's port delays move by as much" \
+        $label $clock $view_name [expr {($view_early + $view_late) / 2}] $mean $signoff_name \
+        [expr {$view_late - $signoff_late}] [expr {$view_early - $signoff_early}]]
 }
 
 # Compare with sign-off
