@@ -303,29 +303,71 @@ what has been run since.
        again: all eleven read-backs pass, slacks within 1.6 ps; ``make
        views-check-demo`` catches six broken views.
 
+Found by the view read-back on run r11
+--------------------------------------
+
+``make views-check`` was run on run r11's routed database with the views
+written by the finish step of commit e6953bf, before the release run. Its
+slacks missed the sign-off's by up to 3.2 ps in the functional mode and 7.5 ps
+in the shift mode (more than the 2 ps allowed), and the row says what was
+changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - C8
+     - The SDC views name one reference register for each clock, and the
+       sign-off chooses its own at each corner among the thousands of
+       registers within 0.1 ps of the mean. The two registers' early
+       arrivals differ by up to 3.3 ps, so the read-back's port paths missed
+       by that much. In shift, the kit's clock-gate arc condition made
+       OpenSTA leave the registers behind the three gates untimed with
+       ``scan_en`` at 1, so the shift view's reference register was chosen
+       without them and the read-back timed fewer paths than the sign-off.
+     - minor
+     - The read-back times each SDC view with the sign-off's reference
+       register of that mode and corner in its place, and prints what the
+       view's own register changes. The shift SDC view and the read-back
+       read the sequential Liberty through ``flow/clock_gate_liberty.tcl``,
+       which frees that one arc condition. The integration notes give the
+       difference (up to 3.5 ps) and the shift-timing trap.
+     - ``make views-check`` on run r11's database with the views written
+       again: all eleven read-backs equal the sign-off's slacks (0.0 ps);
+       ``make views-check-demo`` catches six broken views; the same in the
+       release run r12 (runs/r12_release.rst).
+
 What has been run
 -----------------
 
-All twelve bench runs pass on the RTL, and all of them pass in signoff's
-gate-level simulation of the synthesized netlist and of the placed netlist
-(scan stitched, scan_en held at 0), from three random starts and from all
-ones. That covers the bench cases of R1 to R5, R9 to R11 and S1 to S5.
+All twelve bench runs pass on the RTL, and in the release run r12
+(runs/r12_release.rst) signoff's gate-level simulation of the synthesized
+netlist and of the placed netlist (scan stitched, scan_en held at 0), from
+three random starts and from all ones, passes 24 of 24. That covers the bench
+cases of R1 to R5, R9 to R11 and S1 to S5.
 
 * R3: besides the bench run ``resets``, the gate-level runs from random
   starts pass, and the four-state reset simulation (``make check-xreset``)
   finds no control output unknown after reset in the RTL or in the final
-  routed netlist of run r10. Signoff's gatesim on run r10 passes 24 of 24,
-  from random starts included.
+  routed netlist of run r12.
 * R6: ``check_power_grid`` passes on VDD and VSS after the grid stage and in
-  the CI placement check. On the routed database of run r10, signoff's grid
-  check passes (7 of 7) and its static drop is 1.41% on VDD and 1.82% on VSS
+  the CI placement check. On the routed database of run r12, signoff's grid
+  check passes (7 of 7) and its static drop is 1.39% on VDD and 1.79% on VSS
   against 3%. In run r09 the tone table's VSS drop was 3.32%, because its
   column had one M9 pair over the part that it shares with the narrower
   twiddle table; each SRAM column now gets a pair for every 8 um of its
   width.
 * R7: the slice check puts every one of the 1,192 scripted registers within
-  0.54 um of its site after routing (run r10, ``make checks``), against 2 um.
+  0.54 um of its site after routing (run r12, ``make checks``), against 2 um.
 * R8: the placed database reads 53.97% starting utilization against 54%
-  (run r04, and again with the grid of run r10 in the CI placement check).
+  (run r04, and again in the placement check of run r12).
 * P2: the latency check finds exactly seven registers from every
-  ``adc_data`` pin to its ``aln_data`` pin on the placed database (run r04).
+  ``adc_data`` pin to its ``aln_data`` pin on the placed database (run r04)
+  and on the final database (run r12, 65 pairs).
+* C8: ``make views-check`` in run r12 passes all eleven read-backs with every
+  slack equal to the sign-off's.

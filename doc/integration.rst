@@ -2,20 +2,22 @@ Integration notes
 =================
 
 soria-mdr is delivered as one flat hard macro, ``soria_mdr``, in ASAP7. It
-measures 224.208 x 140.130 um, holds ten SRAMs and 87,563 cells in run r10,
+measures 224.208 x 140.130 um, holds ten SRAMs and 88,298 cells in run r12,
 and runs ``clk`` at 1.0 GHz and ``hclk`` at 250 MHz. The receiver ASIC
 places two instances, one for each port pair. The ports and registers are
 specified in doc/interface.rst, and the clocks, resets and modes in the
 specification.
 
-Every figure in these notes comes from run r10 and is marked with it. They
-will be replaced by the release run's figures.
+Every figure in these notes comes from run r12, the release run of release
+1.0 (``make signoff`` from a fresh clone of commit ebb24a3, recorded in
+runs/r12_release.rst), and is marked with it.
 
 Views
 -----
 
 ``make views`` builds every hand-off view from the repository, and nothing
-that it builds is committed. Build the views on the release commit.
+that it builds is committed. Build the views on the release commit (tag
+``v1.0``).
 
 .. list-table::
    :header-rows: 1
@@ -60,16 +62,35 @@ SPEF files are copies of one extraction.
 
 The two SDC views give every port delay against a register clock pin
 (``-reference_pin``), so they only apply with the netlist and its SPEF. Use
-them to time the block flat at your own corners.
+them to time the block flat at your own corners. The register is the one
+whose clock arrives nearest the mean of all the clock's registers at SS and
+FF together, chosen when the view is written. The sign-off chooses its own
+register at each corner, and of the thousands of registers within 0.1 ps of
+the mean it seldom takes the same one. Their arrivals differ by up to 3.5 ps
+(run r12), so your port paths in flat timing with the SDC views can read up
+to 3.5 ps from the sign-off's figures; the read-back below prints the
+difference for each mode, corner and clock.
+
+Time the shift mode with the clock gates' conditional arc freed. The kit's
+sequential Liberty gives the ICG cells' CLK to GCLK arc the condition
+``(ENA) + (!ENA * SE)``, and OpenSTA then passes no rising edge through a
+gate that ``scan_en`` holds open, so every register behind the three clock
+gates is left untimed in shift. ``flow/clock_gate_liberty.tcl`` writes a
+run-time copy of each sequential file without that one condition (ten arcs a
+file), which the shift SDC view and the read-back use. The functional mode
+does not need it, since there the enables are free.
 
 ``make views-check`` reads every view back. KLayout checks the GDS outline,
 OpenROAD the LEF pins against the RTL and netlist ports, and OpenSTA each
 Liberty view's pins and arcs. The netlist is timed with each SPEF and SDC at
-every mode and corner, and its WNS must be within 2 ps of the sign-off's. The
-summary goes to ``build/readback/summary.txt``, with a log for each read-back
-beside it. On run r10's routed database, with the views written again by the
-current finish step, all eleven read-backs pass, and the shift setup WNS read
-back lies 0.7 to 1.6 ps below the sign-off's.
+every mode and corner, with the sign-off's reference register of that mode and
+corner put in place of the view's, and its WNS must be within 2 ps of the
+sign-off's. The summary goes to ``build/readback/summary.txt``, with a log for
+each read-back beside it. In run r12 all eleven read-backs pass, and every
+setup and hold WNS read back equals the sign-off's (difference 0.0 ps).
+``make views-check-demo`` breaks six views (a missing SPEF, a LEF pin, a
+Liberty arc, a clock attribute, the GDS outline, one net's parasitics) and
+passes only when each is caught.
 
 Outline and pins
 ----------------
@@ -79,7 +100,7 @@ east-west. The samples enter on the west edge, and the aligned stream and the
 results leave on the east edge. The bus, clocks, resets, interrupt and scan
 pins are on the north edge, and the south edge has none. Every pin shape is
 0.24 um deep from the edge and 0.024 um wide. The positions below are pin
-centres in the macro's own coordinates, taken from the LEF of run r10.
+centres in the macro's own coordinates, taken from the LEF of run r12.
 
 .. list-table::
    :header-rows: 1
@@ -184,7 +205,7 @@ lies 3.6 um west of a ``VDD`` strap, so they form 18 pairs. The pairs are
 20 um apart over the west region, 8.4 to 10.2 um apart over the SRAM columns
 and 12.9 to 17.5 um apart in the east, as the strap table below gives.
 
-.. list-table:: M9 straps, x in um, from the LEF of run r10
+.. list-table:: M9 straps, x in um, from the LEF of run r12
    :header-rows: 1
 
    * - pair
@@ -255,8 +276,9 @@ outline.
 
 The sign-off computes the static drop of each rail with every strap held at
 the ideal supply over its whole length, and with the workload's power at TT
-(70.3 mW for one instance in run r10). The worst point of both rails is a
-clock buffer near x = 60.5 um, y = 116.4 um. The drop in your grid comes on
+(70.5 mW for one instance in run r12). The worst point of both rails lies at
+a clock buffer of the register tree near x = 60.5 um, y = 116.5 um, between
+strap pairs 2 and 3, west of the SRAM columns. The drop in your grid comes on
 top of the macro's, and the two together must stay within 3% of the supply
 on each rail. Your grid may therefore drop at most the following at the
 macro's straps, including any drop along a strap that you feed only at its
@@ -266,25 +288,25 @@ ends.
    :header-rows: 1
 
    * - rail
-     - drop inside the macro, run r10
+     - drop inside the macro, run r12
      - limit of the sum
-     - left for your grid, run r10
+     - left for your grid, run r12
    * - ``VDD``
-     - 1.41% (9.9 mV)
+     - 1.39% (9.7 mV)
      - 3% (21 mV)
-     - 1.59% (11.1 mV)
+     - 1.61% (11.3 mV)
    * - ``VSS``
-     - 1.82% (12.8 mV)
+     - 1.79% (12.6 mV)
      - 3% (21 mV)
-     - 1.18% (8.2 mV)
+     - 1.21% (8.4 mV)
 
-One instance draws 70.3 mW on the workload in run r10, about 100 mA at
+One instance draws 70.5 mW on the workload in run r12, about 101 mA at
 0.7 V, so the two instances take about 141 mW. Of each instance's power,
 52.6 mW is the SRAMs', 3.2 mW the clock's and 1.34 mW leakage. The SRAMs have
 no power data beyond their Liberty, so the sign-off adds the specified
 figure of 2.5 mW for each ``fakeram_256x64`` and 1.5 mW for the
 ``fakeram7_256x32`` to the Liberty power. That gives about 5.37 mW for each
-256x64 and 4.33 mW for the 256x32 in run r10. The switching activity comes
+256x64 and 4.33 mW for the 256x32 in run r12. The switching activity comes
 from a simulation without cell delays, so glitch power is left out. Repeat
 the drop analysis with the real SRAMs' power once you have it.
 
@@ -298,28 +320,28 @@ reaches 7,182 flops and the ten SRAMs, and ``hclk`` 94 flops.
 .. list-table::
    :header-rows: 1
 
-   * - figure, run r10
+   * - figure, run r12
      - ``clk``
      - ``hclk``
    * - frequency
      - 1.0 GHz
      - 250 MHz
    * - insertion delay, mean register arrival at SS / TT / FF (ps)
-     - 273.4 / 209.7 / 173.5
-     - 68.6 / 52.3 / 43.0
+     - 275.6 / 211.6 / 175.3
+     - 68.1 / 51.9 / 42.7
    * - clock tree path in the slow Liberty view (ps)
-     - 221.2 to 302.4
-     - 56.5 to 62.2
-   * - largest distance of a port register from the mean at SS (ps)
-     - 15.7
-     - 1.3
+     - 223.7 to 318.4
+     - 56.2 to 62.3
+   * - clock tree path in the fast Liberty view (ps)
+     - 143.3 to 215.6
+     - 36.7 to 41.5
    * - pin capacitance at SS / TT / FF (fF)
-     - 17.3 / 17.6 / 18.2
-     - 6.8 / 6.9 / 7.2
+     - 17.2 / 17.6 / 18.2
+     - 6.5 / 6.7 / 7.0
 
-The sign-off of run r10 reports a clock skew of 67.1 ps, the largest spread
+The sign-off of run r12 reports a clock skew of 77.3 ps, the largest spread
 of register arrivals of any clock at any corner, and a worst clock-pin slew
-of 33.3 ps at TT. The Liberty views carry each clock's tree as
+of 33.1 ps at TT. The Liberty views carry each clock's tree as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, so your clock tree
 tool can see the insertion delay.
 
@@ -365,7 +387,7 @@ out inverted. Each chain ends on a flop that the reset clears, so
 
    * - chain
      - clock
-     - flops, run r10
+     - flops, run r12
      - ``scan_out`` after the chain's length in shifts
    * - 0, 1, 2, 4, 5, 6
      - ``clk``
@@ -383,14 +405,14 @@ out inverted. Each chain ends on a flop that the reset clears, so
 In shift mode ``scan_en`` is 1 and both clocks run at up to 200 MHz, with
 2,000 ps outside the macro on every other port in either direction, as the
 shift SDC gives. Every clock gate then passes its clock, and every SRAM has its
-chip enable forced low, so shifting never writes a memory. In run r10 shift
-passes setup by 627.5 ps at SS and hold by 6.6 ps at FF. The SRAMs are not in
+chip enable forced low, so shifting never writes a memory. In run r12 shift
+passes setup by 622.2 ps at SS and hold by 5.1 ps at FF. The SRAMs are not in
 the chains, and the macro has no memory built-in self-test. The views cover
 the functional and shift modes only.
 
 Hold ``scan_en`` at 0 in functional mode and set it to 0 by case analysis in
 your functional timing, as the functional SDC does. In the Liberty views it
-is left free and has a setup time of 2,082 ps to ``clk`` at SS in run r10,
+is left free and has a setup time of 2,068 ps to ``clk`` at SS in run r12,
 because it reaches every flop and clock gate.
 
 Port timing
@@ -400,13 +422,14 @@ The specification budgets the time outside the macro for each port group, and
 the functional SDC gives these budgets as input and output delays with a
 minimum of 0. Every port delay counts from the mean clock arrival at the
 macro's registers. The SDC takes that arrival from the register whose clock
-arrives closest to the mean (``at_mean_arrival``). In run r10 at SS that
-register sees ``clk`` at 273.3 ps against a mean of 273.4 ps, and ``hclk`` at
-68.6 ps, the mean itself. An input budget of 350 ps thus means that the data
+arrives closest to the mean (``at_mean_arrival``). In run r12 at SS the
+functional SDC view's register sees ``clk`` at 275.6 ps, the mean, and
+``hclk`` at 68.1 ps, the mean as well (the clock arrival of a register being
+the middle of its early and late arrival). An input budget of 350 ps thus means that the data
 must be at the pin no later than 350 ps after the clock edge reaches the
 macro's registers, not its ``clk`` pin. Your clock tree must deliver the
 clock to the macro's clock pins one insertion delay ahead of your own flops
-that exchange data with it (273.4 ps for ``clk`` at SS in run r10), so that
+that exchange data with it (275.6 ps for ``clk`` at SS in run r12), so that
 both see the edge at the same time. The insertion delay changes with the
 corner, as the clock table gives, and the budgets hold at each corner against
 that corner's arrival.
@@ -424,39 +447,39 @@ of the output margins.
    * - port group
      - clock
      - budget outside (ps)
-     - setup margin at SS, run r10 (ps)
-     - hold margin at FF, run r10 (ps)
+     - setup margin at SS, run r12 (ps)
+     - hold margin at FF, run r12 (ps)
    * - samples in (``adc_valid``, ``adc_data``)
      - ``clk``
      - 350
-     - +383.3
-     - +71.3
+     - +375.7
+     - +76.4
    * - aligned out (``aln_valid``, ``aln_data``)
      - ``clk``
      - 400
-     - +453.6
-     - +52.2
+     - +462.2
+     - +45.4
    * - results out (``res_valid``, ``res_data``)
      - ``clk``
      - 500
-     - +236.9
-     - +58.9
+     - +253.0
+     - +60.9
    * - ``res_ready`` in
      - ``clk``
      - 500
-     - +172.9
-     - +57.4
+     - +158.1
+     - +56.2
    * - bus in (``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``,
        ``hwdata``, ``hready``)
      - ``hclk``
      - 1,800
-     - +1,886.6
+     - +1,887.0
      - +59.8
    * - bus out (``hrdata``, ``hreadyout``, ``hresp``, ``irq``)
      - ``hclk``
      - 1,800
-     - +1,983.3
-     - +62.9
+     - +2,002.0
+     - +62.1
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - ``clk``
      - 500
@@ -484,8 +507,8 @@ stage and needs no timing outside.
 
 No port's path starts or ends at an SRAM, so the margins above do not rest on
 the SRAM views. The figures that do are the block's own ones on paths into
-or out of the SRAMs. The worst of them is the hold slack of +6.6 ps at FF in
-run r10, which ends at a data pin of ``set0_ref_odd``. Those figures are
+or out of the SRAMs. The worst of them is the hold slack of +5.1 ps at FF in
+run r12, which ends at the write data pin ``wd_in[54]`` of ``set1_test_odd``. Those figures are
 estimates until the real SRAM views are in.
 
 What the views leave out
@@ -505,6 +528,12 @@ What the views leave out
   alone.
 * One extraction serves all three corners, so the wire RC doesn't change
   with the corner.
+* Each SDC view names one reference register for each clock, chosen at SS and
+  FF together, where the sign-off chooses one at each corner. Port paths
+  timed with the views can read up to 3.5 ps from the sign-off's (run r12).
+* With the kit's sequential Liberty, OpenSTA leaves the registers behind the
+  three clock gates untimed in the shift mode; read those files through
+  ``flow/clock_gate_liberty.tcl`` for shift timing.
 * The GDS labels each signal pin on its layer (40/2 for M4, 50/2 for M5) and
   each supply once, on its westmost strap (90/2). The other straps of a net
   are connected to it only inside the macro.
@@ -512,5 +541,5 @@ What the views leave out
   no antenna data, so antenna is unchecked.
 * ASAP7 has no LVS deck. LVS was done by tracing the GDS's metal and vias to
   the cells' pins, with no device extracted.
-* The DRC deck ran on 69 of the die's 345 windows in run r10 and found no
+* The DRC deck ran on 69 of the die's 345 windows in run r12 and found no
   judged marker there.

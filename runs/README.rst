@@ -128,3 +128,13 @@ says otherwise. A dash means that the figure does not exist at that stage.
      - 0 router markers, 0 judged deck markers (69 of 345 windows), no open net
      - 31,418 die, 58.3% utilization
      - `r11 <r11_full_run.rst>`_, `correlation <r11_correlation.rst>`_
+   * - r12
+     - ebb24a3
+     - release run of release 1.0: ``make signoff`` from a fresh clone (SIGNOFF PASS, 28 passed, own checks and view read-back pass), then ``signoff run --release`` on the same build
+     - +0.8
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0 router markers, 0 judged deck markers (69 of 345 windows), no open net
+     - 31,418 die, 58.3% utilization
+     - `r12 <r12_release.rst>`_
