@@ -13,6 +13,7 @@ include scripts/checks.mk
 include scripts/views.mk
 include scripts/picture.mk
 include scripts/analysis.mk
+include eco/eco.mk
 
 .PHONY: all model-test ci ci-signoff ci-early help signoff
 
