@@ -31,6 +31,9 @@ help:
 	@echo "make picture        layout picture coloured by unit (DB=...)"
 	@echo "make views-check    read each hand-off view back in OpenROAD, OpenSTA and KLayout"
 	@echo "make checks         own checks: latency, slices, SLVT, scan shift, four-state reset"
+	@echo "make eco-build      release 1.0, then the release 1.1 ECO on its final database"
+	@echo "make eco-bench      the patched bench of release 1.1 on the patched RTL"
+	@echo "make eco-signoff    sign-off of the ECO database, its own checks and view read-back"
 
 # reference model
 model-test:
@@ -45,16 +48,25 @@ ci-signoff:
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/6_place.odb --out build/signoff/early
 
-ci: model-test bench-witness witness-demo ci-signoff place-check ci-early
+ci: model-test bench-witness witness-demo ci-signoff ci-eco place-check ci-early
 
 # Whole sign-off: every stage from the sources to GDS and the views, the signoff command, then the
 # project's own checks on the routed database and the final netlist, and the read-back of the
-# views, which compares their timing with the signoff command's. It fails if any of them fails.
+# views, which compares their timing with the signoff command's. Release 1.1's ECO is built from
+# the release database while the release is signed off, and is then signed off the same way
+# (eco-signoff). It fails if any of them fails.
 signoff: views
-	@status=0; \
+	@status=0; mkdir -p build/eco; \
+	echo "signoff: building the ECO beside the release's sign-off, log in build/eco/make.log"; \
+	$(MAKE) --no-print-directory eco-views > build/eco/make.log 2>&1 & eco=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
 	$(MAKE) place-check || status=1; \
 	$(MAKE) checks DB=$(FLOW_BUILD)/6_final.odb NETLIST=$(FLOW_BUILD)/6_final.v || status=1; \
 	$(MAKE) views-check || status=1; \
+	if wait $$eco; then \
+	    $(MAKE) eco-signoff || status=1; \
+	else \
+	    tail -20 build/eco/make.log; echo "signoff: the ECO build failed"; status=1; \
+	fi; \
 	if [ $$status != 0 ]; then echo "signoff: a check failed"; fi; \
 	exit $$status

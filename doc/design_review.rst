@@ -371,3 +371,89 @@ cases of R1 to R5, R9 to R11 and S1 to S5.
   and on the final database (run r12, 65 pairs).
 * C8: ``make views-check`` in run r12 passes all eleven read-backs with every
   slack equal to the sign-off's.
+
+Plan of release 1.1
+-------------------
+
+Release 1.1 adds the saturation status CLIP as a functional ECO on the routed
+database of release 1.0. The rows below are the cases found in its plan, each
+with the fix that the plan now takes. No run of release 1.1 is on record yet,
+so the last column names the test or check that covers each row, not its
+figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - E1
+     - With ``res_ready`` low for about 9,000 cycles, the DONE of record N
+       comes about 15,900 cycles after its swap. Record N+1's processing
+       starts at 16,384 cycles, and a first-stage butterfly saturates about
+       1,200 cycles later. With CLIP set at the saturation, a DONE service
+       that reads IRQ_STATUS after that marks record N as clipped and clears
+       CLIP, and record N+1 goes out unmarked.
+     - serious
+     - A run's saturations are collected in an ungated register that is
+       cleared when the run is launched, and CLIP is set from it in the same
+       cycle as that run's DONE. The specification's Saturation status
+       section gives the rule.
+     - bench run ``transform`` of release 1.1: a clean run of set 0 ends with
+       its DONE unserved, set 1, whose unity butterfly saturates, is
+       processed with ``res_ready`` low, and IRQ_STATUS read once
+       ``res_valid`` is high must show DONE set and CLIP clear, then CLIP set
+       after set 1's DONE. In the reverse order, a clean run after a served
+       clipping run must leave CLIP clear. Bench run ``resets``: a record
+       launched at a swap after a served clipping run leaves CLIP clear at
+       its DONE.
+   * - E2
+     - The cones copied from the resynthesized netlist hold plain flops,
+       which are on no scan chain.
+     - serious
+     - The ECO script's edit step makes each new register as its scan twin.
+       Its place step ties the register's scan enable to the ``scan_en`` net
+       of the nearest register on the same clock and splices the register
+       into the nearest clk chain, ahead of the chain flop whose scan input
+       it takes over.
+     - the scan shift simulation through every chain on the ECO's final
+       netlist (``make eco-checks``), with the new chain lengths entered in
+       the integration notes' Scan section.
+   * - E3
+     - A case that expects CLIP would fail the bench of release 1.0, whose
+       files are locked with the release.
+     - serious
+     - The model, case generator and bench changes are patches that ``make
+       eco-src`` applies to a copy under build/eco/src, and the cases of
+       release 1.1 are committed in tests/cases/release_1_1. The locked files
+       stay as released. The patched bench fails a run whose case is missing,
+       where the bench of release 1.0 passes an empty program.
+     - release 1.0's bench, unchanged, in ``make signoff``. The patched
+       bench, which compares CLIP and IRQ_ENABLE bit 4 in every read of
+       those registers where the model knows their value, in ``make
+       eco-bench`` and in the sign-off's bench and mutation runs on
+       ``signoff/soria_mdr_clip.toml``. ``make eco-cases-check`` compares the
+       committed cases with the generator's.
+   * - E4
+     - Setup at SS stands at +0.8 ps on the path from
+       ``u_memory.avg_set_delay2`` to ``u_averager.write_sum[2][31]``. The
+       ECO route moves neighbouring wires, and that path holds no new cell
+       for the repair to size.
+     - serious
+     - The ECO's closing rounds may swap the threshold voltage of any cell on
+       a failing path, keeping its footprint. The swaps are counted as
+       ``cells_resized``, which has a goal in the ECO's sign-off
+       configuration.
+     - the sign-off of ``signoff/soria_mdr_clip.toml``: setup and hold at SS
+       and FF on extracted parasitics, and the goal on ``cells_resized``.
+   * - E5
+     - The final database of release 1.0 is filled, so the new cells have no
+       free site.
+     - minor
+     - The ECO's edit step removes the fillers before placement, and the
+       release's finish step fills the block again. The ``[frozen]`` section
+       of ``signoff/soria_mdr_clip.toml`` lists the fillers under ``except``.
+     - the frozen check of ``signoff/soria_mdr_clip.toml``.

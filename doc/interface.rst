@@ -4,7 +4,9 @@ soria-mdr interface
 This document gives what you see at the ports and registers of soria-mdr:
 the pins, the result beats, the AHB-Lite address map and registers, and the
 outcome wherever two requests can meet on one address or resource. The
-arithmetic behind the results is in the specification.
+arithmetic behind the results is in the specification. It describes release
+1.1, which differs from release 1.0 only in the saturation status bit CLIP
+and its enable.
 
 Ports
 -----
@@ -226,12 +228,15 @@ the shadow value. RO registers ignore writes.
      - IRQ_STATUS
      - W1C
      - 0
-     - bit 0 RECORD, bit 1 PASS, bit 2 OVERRUN, bit 3 DONE
+     - bit 0 RECORD, bit 1 PASS, bit 2 OVERRUN, bit 3 DONE, bit 4 CLIP
+       (added in release 1.1, reads 0 in release 1.0)
    * - 0x010
      - IRQ_ENABLE
      - RW
      - 0
-     - one enable for each IRQ_STATUS bit
+     - one enable for each IRQ_STATUS bit. Bit 4, the enable of CLIP, is
+       added in release 1.1 and reads 0 in release 1.0, where writes to it
+       are ignored.
    * - 0x014
      - RECORD_COUNT
      - RO
@@ -296,15 +301,32 @@ the shadow value. RO registers ignore writes.
      - sum of lag L+k in the copy, k = 0 to LAGS-1; a read of k = LAGS-1
        releases the copy
 
-``irq`` is high while any IRQ_STATUS bit is set together with its IRQ_ENABLE
-bit. The
+``irq`` is high while any IRQ_STATUS bit, CLIP included, is set together
+with its IRQ_ENABLE bit. The
 events are: RECORD when an average completes and its set goes to processing,
 PASS when a correlation pass ends and its sums are copied, OVERRUN when a
-completed record is discarded, and DONE when processing releases its set.
+completed record is discarded, DONE when processing releases its set, and
+CLIP with the DONE of a run that saturated a result. The specification's
+Saturation status section defines which saturations count. The ID register
+is the same in both releases. You can tell them apart by writing 1 to
+IRQ_ENABLE bit 4 and reading it back.
 
 CONTROL.CORR_CLEAR and CONTROL.CORR_PRESET set a pending request that the
 next correlation pass takes before it starts (STATUS bits 4 and 5). If both
 are pending, the preset wins.
+
+Serving DONE and CLIP
+~~~~~~~~~~~~~~~~~~~~~
+
+A run's CLIP is set in the same cycle as its DONE, so serve the two together.
+In the DONE service, read IRQ_STATUS, take CLIP as the saturation status of
+the runs whose DONE the read shows, and then write back to IRQ_STATUS the DONE
+and CLIP bits that the read showed set. Writing back only those bits keeps a
+DONE or CLIP that was still clear at the read. If you serve every DONE before
+the next run's DONE, CLIP describes the one run that the service handles. A
+run that has already started when you serve the DONE before it shows its
+saturations only with its own DONE, so they are never reported against the
+run that you serve.
 
 Tables and data window
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -371,6 +393,10 @@ Outcomes where requests meet
        last sum, and the ended pass appears at the release.
    * - a clear or preset is written during a pass
      - It applies before the next pass.
+   * - an IRQ_STATUS bit is set by its event in the clk cycle of a write of
+       1 to that bit
+     - The bit stays set, because the event wins over the clear. A DONE with
+       CLIP in the cycle of a write of 1 to bit 4 leaves CLIP set.
    * - a setting is written during a record
      - It takes effect for the next record and for that record's processing.
    * - any access while clk is in reset

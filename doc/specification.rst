@@ -15,6 +15,11 @@ sequence, the memories, the clocks and resets, and the floorplan. The bit-exact
 Python model in ``model/`` follows it, and every number that the testbench
 checks is given here once.
 
+This edition describes release 1.1, which adds a saturation status to
+release 1.0 and changes nothing else. It is built as a functional ECO on the
+routed database of release 1.0. The model of release 1.1 is ``model/`` with
+the ECO's model patch applied.
+
 Data flow
 ---------
 
@@ -383,6 +388,50 @@ E. The beat layout is in the interface document. A two-entry buffer at the
 east edge means that ``res_ready`` only reaches a register. The readout waits
 while ``res_ready`` is low and never drops or repeats a beat.
 
+Saturation status
+-----------------
+
+Release 1.1 reports whether a processing run saturated one of its results, in
+the status bit CLIP (IRQ_STATUS bit 4, described in the interface document).
+Two results count, each in its real and its imaginary part:
+
+* the lower output of every butterfly of the transform, in any stage,
+* the residual E of every tone that is read out (tones 0 to T-1).
+
+A part counts when sat32 changes it, that is when its value before the
+saturation lies outside -2^31 to 2^31 - 1. For a lower output this value is
+the rounded result that the Transform section gives, and for the residual it
+is T_re - P_re or T_im - P_im. A value that lands exactly on a limit does not
+count. For example, a difference of 2^32 - 1 at W^0 halves to 2^31 - 1/2,
+which rounds to even at 2^31 and counts, while a difference of 2^32 - 2 gives
+2^31 - 1 and does not.
+
+No other saturation sets CLIP. The upper butterfly output can't saturate,
+because it halves the sum of two 32-bit values. In the bin separation, R_im
+and T_im reach 2^31 when a halved difference of 2^32 - 1 rounds to even, and
+that saturation is not counted. The aligner's output and the correlator's 8-bit
+inputs and sums don't count either, and a saturated correlator sum reads as
+its limit.
+
+Every processing run counts, whether it was launched at a swap or by the
+process command. Its saturations are collected in one register of the
+sequencer (``run_clipped``), which runs on the free clock and is cleared when
+the run is launched: at a swap when the completed record's last write has
+landed, or when a process command is accepted. A unit's flag reaches this
+register only together with the valid that writes its result, which is the
+transform's write-back to the set and the residual beat entering the result
+buffer. A flag left in a register of a gated unit after its clock gate has
+closed therefore sets nothing.
+
+CLIP is set from the collecting register in the same cycle as the run's DONE
+is set, and it stays set until it is cleared through IRQ_STATUS. CLIP
+therefore reports whether any run whose DONE has been signalled since CLIP was
+last cleared saturated a result. Writes to IRQ_STATUS never change the
+collecting register. A record that is discarded at an overrun or by clearing
+RUN is never processed and sets nothing. The clk reset clears the collecting
+register, CLIP and IRQ_ENABLE bit 4, so a run that the reset cuts sets
+nothing.
+
 Throughput and budgets
 ----------------------
 
@@ -551,7 +600,9 @@ stage 5: ``tag_record`` (the word belongs to a record), ``tag_first``,
 ``corr_enable``, ``xform_enable``, ``tone_enable`` (clock gate enables);
 ``record_count[31:0]``, ``record_number[31:0]`` (of the set in processing),
 ``overrun_count[31:0]``; event pulses ``event_record``, ``event_overrun``,
-``event_pass``, ``event_done``.
+``event_pass``, ``event_done``. Release 1.1 adds ``xform_clip`` and
+``tone_clip`` in from the units and ``run_clipped`` (the collecting register)
+out to the registers.
 
 ``soria_averager``: ``avg_valid``, ``avg_data`` and the tags; ``rotation[8:0]``
 of the record settings, latched at the record's first word; the averager's
@@ -565,11 +616,14 @@ record has been issued.
 
 ``soria_transform``: ``start``, ``done``; its memory bundle;
 ``tw_ce``, ``tw_addr[7:0]``, ``tw_rdata[31:0]``; ``tw_bus_request``, which
-asks for an issue gap.
+asks for an issue gap. Release 1.1 adds ``clip``, high with a write request
+that carries a saturated lower output.
 
 ``soria_tone``: ``start``, ``done``; ``tones[7:0]`` (T-1),
 ``record_number[31:0]``; its read bundle; ``tt_ce``, ``tt_addr[7:0]``,
-``tt_rdata[63:0]``; ``res_valid``, ``res_data``, ``res_ready``.
+``tt_rdata[63:0]``; ``res_valid``, ``res_data``, ``res_ready``. Release 1.1
+adds ``clip``, high in the cycle in which a residual beat with a saturated
+part enters the result buffer.
 
 ``soria_memory``: the averager's bundle with its set; the processing bundle
 with ``proc_set``; the bus data-window bundle with its own set; the tone and
@@ -580,7 +634,8 @@ read the table, and its read data follows two cycles after the grant.
 ``soria_registers``: the bridge's clk-side request and response; all
 registers; the shadow, record and processing settings with their load pulses;
 the correlator's readable copy; the low-word holding registers; the bus
-data-window and table bundles.
+data-window and table bundles; from release 1.1, ``run_clipped`` in from the
+sequencer.
 
 ``soria_ahb_slave``: the AHB-Lite port on hclk; on clk, ``request``,
 ``request_write``, ``request_addr[14:0]``, ``request_wdata[31:0]`` and

@@ -41,3 +41,98 @@ eco-synth: eco-src
 	    env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL TMPDIR=/tmp make -f $(FLOW_HOME)/Makefile \
 	    DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(ECO_FLOW)/orfs \
 	    VERILOG_FILES="$(ECO_RTL)" NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" clean_synth synth)
+
+# ECO stages on the release's final database
+# Each stage reads the database of the one before it under build/eco/flow and, as in the release's
+# flow, runs again only when the hash of its inputs differs from its stamp. The release's final
+# stamp is an input of the first, so a new release database reruns them all.
+ECO_RELEASE   ?= $(FLOW_ROOT)/build/flow
+ECO_START     := $(ECO_RELEASE)/6_final.odb
+ECO_COMMON    := $(ECO_ROOT)/eco/eco.tcl $(FLOW_COMMON) $(FLOW_ROOT)/constraints/shift.sdc
+ECO_STEP      = ECO_START=$(ECO_START) ECO_EDITS=$(ECO_FLOW)/eco_edits.tsv ECO_STEP=$(1) \
+    $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit $(ECO_ROOT)/eco/eco.tcl
+ECO_LIBERTY   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO_JSON_LIBS  = $(foreach vt,LVT RVT,$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(ECO_LIBERTY)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)) \
+    $(wildcard $(ECO_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_*.lib)) $(ECO_LIBERTY)/fakeram_256x64.lib $(ECO_LIBERTY)/fakeram7_256x32.lib
+
+.PHONY: eco-edits eco-edit eco-place eco-route eco-close eco-finish eco-views eco-build
+
+# Everything after the release: the release's views first, then the ECO's
+eco-build: views
+	$(MAKE) --no-print-directory eco-views
+
+eco-edits eco-edit eco-place eco-route eco-close eco-finish eco-views: FLOW_BUILD := $(ECO_FLOW)
+
+# List the cones to copy
+# Yosys writes the resynthesized netlist as JSON, with the kit's Liberty for pin directions.
+eco-edits: eco-synth
+	$(call flow_stage,eco-edits,$(ECO_FLOW)/eco-synth.stamp $(ECO_RELEASE)/synth.stamp $(ECO_ROOT)/eco/cones.py $(ECO_ROOT)/eco/changed_registers,$(ECO_FLOW)/eco_edits.tsv,\
+	    yosys -q -p "$(foreach lib,$(ECO_JSON_LIBS),read_liberty -lib $(lib);) read_verilog $(ECO_SYNTH)/1_2_yosys.v; hierarchy -top soria_mdr; write_json $(ECO_FLOW)/synth.json" && \
+	    $(PYTHON) $(ECO_ROOT)/eco/cones.py $(ECO_FLOW)/synth.json --old-netlist $(ECO_RELEASE)/orfs/results/asap7/soria_mdr/base/1_2_yosys.v \
+	        --changed $(ECO_ROOT)/eco/changed_registers --output $(ECO_FLOW)/eco_edits.tsv)
+
+eco-edit: eco-edits
+	$(call flow_stage,eco-edit,$(ECO_FLOW)/eco-edits.stamp $(ECO_RELEASE)/finish.stamp $(ECO_COMMON),$(ECO_FLOW)/13_eco_edit.odb,$(call ECO_STEP,edit))
+
+eco-place: eco-edit
+	$(call flow_stage,eco-place,$(ECO_FLOW)/eco-edit.stamp $(ECO_COMMON),$(ECO_FLOW)/14_eco_place.odb,$(call ECO_STEP,place))
+
+eco-route: eco-place
+	$(call flow_stage,eco-route,$(ECO_FLOW)/eco-place.stamp $(ECO_COMMON),$(ECO_FLOW)/15_eco_route.odb,$(call ECO_STEP,route))
+
+# Close timing in the release's own swap rounds
+# The routed ECO database and its extraction are the start of flow/eco.tcl's swap and apply
+# rounds, which end when the extracted block meets setup and hold at both corners.
+eco-close: eco-route
+	$(call flow_stage,eco-close,$(ECO_FLOW)/eco-route.stamp $(FLOW_ROOT)/flow/eco.tcl $(ECO_COMMON),$(ECO_FLOW)/12_eco.odb,\
+	    rm -f $(ECO_FLOW)/12_eco.closed $(ECO_FLOW)/12_eco_swaps.tsv && \
+	    cp $(ECO_FLOW)/15_eco_route.odb $(ECO_FLOW)/12_eco.odb && cp $(ECO_FLOW)/15_eco_route.spef $(ECO_FLOW)/12_eco.spef && \
+	    for round in 1 2 3 4 5; do \
+	        FLOW_ECO=swap $(call FLOW_TCL,eco) || exit 1; \
+	        if [ -f $(ECO_FLOW)/12_eco.closed ]; then break; fi; \
+	        FLOW_ECO=apply $(call FLOW_TCL,eco) || exit 1; \
+	    done && test -f $(ECO_FLOW)/12_eco.closed)
+
+# Fill, write the final database, netlists, parasitics and views with the release's finish step
+eco-finish: eco-close
+	$(call flow_stage,eco-finish,$(ECO_FLOW)/eco-close.stamp $(FLOW_ROOT)/flow/finish.tcl $(FLOW_COMMON),$(ECO_FLOW)/6_final.gds,\
+	    $(call FLOW_TCL,finish) && $(FLOW_STREAM))
+
+eco-views: eco-finish
+	$(call flow_stage,eco-views,$(ECO_FLOW)/eco-finish.stamp $(FLOW_ROOT)/flow/finish.tcl $(FLOW_ROOT)/flow/clock_gate_liberty.tcl $(FLOW_COMMON) $(FLOW_ROOT)/constraints/shift.sdc,\
+	    $(ECO_FLOW)/views/soria_mdr_shift.sdc,\
+	    for view in slow typical fast shift; do FLOW_VIEW=$$view $(call FLOW_TCL,finish) || exit 1; done)
+
+# Sign-off of the ECO database
+# The signoff command on the ECO's own configuration, then the project's checks on its database
+# and netlist with the patched RTL, the gate witness on the patched bench, and the read-back of
+# its views against that sign-off.
+ECO_SIGNOFF_CONFIG := signoff/soria_mdr_clip.toml
+ECO_CHECKS_BUILD   := $(ECO_ROOT)/build/eco/checks
+
+.PHONY: eco-signoff eco-checks eco-views-check
+
+eco-checks:
+	$(MAKE) --no-print-directory checks DB=$(ECO_FLOW)/6_final.odb NETLIST=$(ECO_FLOW)/6_final.v \
+	    SLICES=$(ECO_RELEASE)/slices.tsv CHECKS_BUILD=$(ECO_CHECKS_BUILD) \
+	    XCHECK_WORK=$(ECO_CHECKS_BUILD)/xreset XCHECK_RTL="$(ECO_RTL)"
+
+eco-views-check:
+	$(MAKE) --no-print-directory views-check VIEWS_FLOW=$(ECO_FLOW) VIEWS_OUTPUT=$(ECO_ROOT)/build/eco/readback \
+	    VIEWS_SIGNOFF=$(ECO_ROOT)/build/signoff/soria_mdr_clip/report.json
+
+eco-signoff:
+	@status=0; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j 8 || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory eco-bench-witness || status=1; \
+	$(MAKE) --no-print-directory eco-views-check || status=1; \
+	if [ $$status != 0 ]; then echo "eco-signoff: a check failed"; fi; \
+	exit $$status
+
+# What continuous integration runs on the patched copy: the model's tests, the committed cases
+# against the generator, the gate witness, and the sign-off groups that need only the sources
+.PHONY: ci-eco
+ci-eco: eco-src
+	$(MAKE) --no-print-directory eco-model-test eco-cases-check eco-bench-witness
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/ci_clip

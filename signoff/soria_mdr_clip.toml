@@ -81,3 +81,8 @@ reason = "held stable in clk while the acknowledge toggle differs; hclk takes th
 what = "unread_input"
 names = ["htrans[0]"]
 reason = "the slave tells transfers from idle and busy cycles by htrans[1] alone: NONSEQ and SEQ are both transfers"
+
+# the release 1.0 final database is the start; pins, outline, placement and clock tree stay
+[frozen]
+start = "$release/6_final.odb"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]

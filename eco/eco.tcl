@@ -1,0 +1,556 @@
+# soria_mdr release 1.1 functional ECO
+# ECO_STEP selects the step; each reads the database of the one before it under build/eco/flow.
+source [file join [file dirname [info script]] .. flow settings.tcl]
+
+set step $::env(ECO_STEP)
+set eco_dir [file dirname [file normalize [info script]]]
+set ::clock_tree_built 1
+file mkdir $build_dir/reports
+
+# Report slack of one mode at both corners
+proc report_corners {label} {
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        puts [format "eco: %s, %s setup WNS %.1f ps TNS %.1f ns, hold WNS %.1f ps" $label $corner \
+            [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+            [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
+            [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
+    }
+}
+
+# Read a list of instance names
+proc read_names {file_name} {
+    set file [open $file_name]
+    set names [split [string trim [read $file]] \n]
+    close $file
+    return $names
+}
+
+# Write a list of instance names
+proc write_names {file_name names} {
+    set file [open $file_name w]
+    puts $file [join $names \n]
+    close $file
+}
+
+# Database name of a register
+# The database keeps the bus bits of hierarchical names escaped, as in u_registers.irq_status\[4\].
+proc database_name {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
+# Driver of a net, through buffers and delay cells
+proc source_of {net} {
+    while {$net ne "NULL"} {
+        if {[$net getBTermCount] > 0} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+                break
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            return "[$inst getName]/[[$driver getMTerm] getName]"
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+# Root of a clock net: a port or a clock gate's output
+proc clock_root {net} {
+    while {$net ne "NULL"} {
+        if {[$net getBTermCount] > 0} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+                break
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            return "[$inst getName]/[[$driver getMTerm] getName]"
+        }
+        if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            return ""
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+# Remove a net that drives nothing any more, with the gates that fed only it
+proc remove_dead_net {net} {
+    global removed_cells lost_nets
+    if {[$net getBTermCount] > 0 || [$net isSpecial]} return
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} return
+    }
+    set inputs {}
+    foreach iterm [$net getITerms] {
+        set driver [$iterm getInst]
+        set master [$driver getMaster]
+        if {[$master isBlock] || [regexp {^(SDF|DFF|ICG|TAP)} [$master getName]]} return
+        foreach output [$driver getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [$output getNet] ne $net} return
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set driver [$iterm getInst]
+        foreach input [$driver getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL" && ![[$input getNet] isSpecial]} {
+                lappend inputs [$input getNet]
+            }
+        }
+        lappend removed_cells [$driver getName]
+        odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net
+    foreach input [lsort -unique $inputs] {
+        lappend lost_nets [$input getName]
+        remove_dead_net $input
+    }
+}
+
+# Copy the cones into the release database
+# The edit list names every new gate and register, and each pin's net: a new one, the output of
+# a register, clock gate or macro of the release, a port, or a clock root. New registers are made
+# as their scan twins with the enable on scan_en. Clock pins and scan inputs are connected once
+# the cells are placed.
+if {$step eq "edit"} {
+    load_stage $::env(ECO_START)
+    foreach corner {slow fast} {
+        read_spef -corner $corner [file rootname $::env(ECO_START)].spef
+    }
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+
+    # Find the release's outputs that need a buffer for their new loads
+    # The new loads and the rerouted wire of the bus read mux took 4.1 fF onto proc_set_delay2,
+    # whose path to response_rdata then missed setup at SS by 28 ps. An output whose setup slack
+    # is under the margin below therefore drives the new cells through one buffer of its own
+    # beside it, and its net gains only that buffer's pin.
+    set isolation_margin 60.0
+    set isolate {}
+    set edits [open $::env(ECO_EDITS)]
+    while {[gets $edits line] >= 0} {
+        set fields [split $line \t]
+        if {[lindex $fields 0] ne "pin" || [lindex $fields 3] ne "inst"} continue
+        set key "[database_name [lindex $fields 4]]/[lindex $fields 5]"
+        if {[dict exists $isolate $key]} continue
+        set slack [get_property [get_pins [string map {\\ {}} $key]] slack_max]
+        dict set isolate $key [expr {$slack < $isolation_margin}]
+    }
+    close $edits
+    set isolated [llength [lmap {key flag} $isolate {expr {$flag ? $key : [continue]}}]]
+    puts "eco: $isolated of [dict size $isolate] release outputs that the new cells read get a buffer"
+    set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+    set isolation_nets {}
+    set isolation_drivers {}
+
+    # Remove the fillers
+    # The finish step filled every free site, and the new cells need room.
+    set fillers 0
+    foreach inst [$block getInsts] {
+        if {[string match FILLER* [[$inst getMaster] getName]]} {
+            odb::dbInst_destroy $inst
+            incr fillers
+        }
+    }
+    puts "eco: $fillers fillers removed"
+
+    set scan_enable [$block findNet scan_en]
+    set edits [open $::env(ECO_EDITS)]
+    set new_cells {}
+    set new_registers {}
+    set clocks {}
+    set rewired {}
+    set removed_cells {}
+    set lost_nets {}
+    while {[gets $edits line] >= 0} {
+        if {[string match #* $line]} continue
+        set fields [split $line \t]
+        switch [lindex $fields 0] {
+            cell - register {
+                lassign $fields kind name master_name
+                set name [database_name $name]
+                if {$kind eq "register"} {
+                    if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master_name -> drive flavor]} {
+                        error "eco: register $name is a $master_name, which has no scan twin here"
+                    }
+                    set master_name SDFHx${drive}_ASAP7_75t_$flavor
+                }
+                set master [$db findMaster $master_name]
+                if {$master eq "NULL" || [$block findInst $name] ne "NULL"} {
+                    error "eco: can't make $name ($master_name)"
+                }
+                set inst [odb::dbInst_create $block $master $name]
+                lappend new_cells $name
+                if {$kind eq "register"} {
+                    [$inst findITerm SE] connect $scan_enable
+                    lappend new_registers $name
+                }
+            }
+            pin - rewire {
+                lassign $fields kind name pin reference
+                set name [database_name $name]
+                set inst [$block findInst $name]
+                if {$inst eq "NULL"} {
+                    error "eco: no cell $name"
+                }
+                set iterm [$inst findITerm $pin]
+                if {$iterm eq "NULL"} {
+                    error "eco: no pin $name/$pin"
+                }
+                switch $reference {
+                    new {
+                        set net_name [lindex $fields 4]
+                        set net [$block findNet $net_name]
+                        if {$net eq "NULL"} {
+                            set net [odb::dbNet_create $block $net_name]
+                        }
+                    }
+                    inst {
+                        lassign [lrange $fields 4 5] driver_name driver_pin
+                        set driver_name [database_name $driver_name]
+                        set driver [$block findInst $driver_name]
+                        if {$driver eq "NULL"} {
+                            error "eco: $name/$pin reads $driver_name, which the release database lacks"
+                        }
+                        set net [[$driver findITerm $driver_pin] getNet]
+                        if {$net eq "NULL"} {
+                            set net [odb::dbNet_create $block ${driver_name}_$driver_pin]
+                            [$driver findITerm $driver_pin] connect $net
+                        }
+                        set key $driver_name/$driver_pin
+                        if {[dict exists $isolate $key] && [dict get $isolate $key]} {
+                            if {![dict exists $isolation_nets $key]} {
+                                set index [dict size $isolation_nets]
+                                set buffer [odb::dbInst_create $block $buffer_master eco_isolate_$index]
+                                [$buffer findITerm A] connect $net
+                                set buffered [odb::dbNet_create $block eco_isolate_net_$index]
+                                [$buffer findITerm Y] connect $buffered
+                                lappend new_cells eco_isolate_$index
+                                dict set isolation_nets $key $buffered
+                                dict set isolation_drivers eco_isolate_$index $driver_name
+                            }
+                            set net [dict get $isolation_nets $key]
+                        }
+                    }
+                    port {
+                        set net [[$block findBTerm [lindex $fields 4]] getNet]
+                    }
+                    clock {
+                        dict set clocks $name [lindex $fields 4]
+                        continue
+                    }
+                    default {
+                        error "eco: unknown reference in '$line'"
+                    }
+                }
+                if {$kind eq "rewire"} {
+                    set old_net [$iterm getNet]
+                    $iterm disconnect
+                    lappend rewired $name
+                    $iterm connect $net
+                    remove_dead_net $old_net
+                } else {
+                    $iterm connect $net
+                }
+            }
+            default {
+                error "eco: unknown edit '$line'"
+            }
+        }
+    }
+    close $edits
+    connect_supplies
+    puts "eco: [llength $new_cells] cells added ([llength $new_registers] registers),\
+        [llength $rewired] registers rewired, [llength $removed_cells] dead gates removed"
+
+    write_names $build_dir/eco_added.txt $new_cells
+    write_names $build_dir/eco_removed.txt $removed_cells
+    write_names $build_dir/eco_lost_pins.txt [lsort -unique [lmap name $lost_nets {
+        expr {[$block findNet $name] eq "NULL" ? [continue] : $name}
+    }]]
+    set file [open $build_dir/eco_isolation.tsv w]
+    dict for {buffer driver} $isolation_drivers {
+        puts $file "$buffer\t$driver"
+    }
+    close $file
+    set file [open $build_dir/eco_clocks.tsv w]
+    dict for {name root} $clocks {
+        puts $file "$name\t$root"
+    }
+    close $file
+    write_db $build_dir/13_eco_edit.odb
+    puts "eco: edit done"
+    exit
+}
+
+# Place the new cells with every start cell locked
+# Each new cell starts at the mean of the placed cells that it connects to, new cells last, and
+# the legalizer then moves only the new cells, into the sites that the fillers left.
+if {$step eq "place"} {
+    load_stage $build_dir/13_eco_edit.odb
+    set block [ord::get_db_block]
+    set added [lmap name [read_names $build_dir/eco_added.txt] {$block findInst $name}]
+    set is_added {}
+    foreach inst $added {
+        dict set is_added $inst 1
+    }
+
+    # Seed the locations
+    # A buffer that isolates a release output starts on its driver.
+    set location {}
+    set file [open $build_dir/eco_isolation.tsv]
+    while {[gets $file line] >= 0} {
+        lassign [split $line \t] buffer driver
+        dict set location [$block findInst $buffer] [[$block findInst $driver] getLocation]
+    }
+    close $file
+    set seeded [dict keys $location]
+    for {set round 0} {$round < 8} {incr round} {
+        foreach inst $added {
+            if {$inst in $seeded} continue
+            set sum_x 0
+            set sum_y 0
+            set count 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+                if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] in {CLK SE SI}} continue
+                foreach other [$net getITerms] {
+                    set neighbour [$other getInst]
+                    if {$neighbour eq $inst} continue
+                    if {[dict exists $is_added $neighbour]} {
+                        if {![dict exists $location $neighbour]} continue
+                        lassign [dict get $location $neighbour] x y
+                    } else {
+                        lassign [$neighbour getLocation] x y
+                    }
+                    incr sum_x $x
+                    incr sum_y $y
+                    incr count
+                }
+            }
+            if {$count > 0} {
+                dict set location $inst [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+            }
+        }
+    }
+    foreach inst $added {
+        if {![dict exists $location $inst]} {
+            error "eco: [$inst getName] connects to no placed cell"
+        }
+        lassign [dict get $location $inst] x y
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+
+    # Legalize the new cells alone
+    set status {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $is_added $inst]} continue
+        dict set status $inst [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+    }
+    detailed_placement
+    dict for {inst placement} $status {
+        $inst setPlacementStatus $placement
+    }
+    check_placement -verbose
+    set dbu [$block getDefUnits]
+    set moved 0.0
+    foreach inst $added {
+        lassign [dict get $location $inst] x y
+        lassign [$inst getLocation] new_x new_y
+        set moved [expr {max($moved, (abs($new_x - $x) + abs($new_y - $y)) / double($dbu))}]
+    }
+    puts [format "eco: %d new cells placed, the farthest %.1f um from its seed" [llength $added] $moved]
+
+    # Find the clock root and chain neighbours of every register
+    set roots {}
+    set chain_flops {}
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]] || [dict exists $is_added $inst]} continue
+        set root [clock_root [[$inst findITerm CLK] getNet]]
+        dict lappend roots $root $inst
+        if {$root ne "hclk" && [source_of [[$inst findITerm SI] getNet]] ne [source_of [[$inst findITerm D] getNet]]} {
+            dict lappend chain_flops $root $inst
+        }
+    }
+
+    # Hang each new register on the nearest leaf of its clock root
+    # Its scan enable moves from the port to the same neighbour's buffered scan_en net.
+    set clocks {}
+    set file [open $build_dir/eco_clocks.tsv]
+    while {[gets $file line] >= 0} {
+        lassign [split $line \t] name root
+        dict set clocks $name $root
+    }
+    close $file
+    proc nearest {inst candidates} {
+        lassign [$inst getLocation] x y
+        set best ""
+        set best_distance 0
+        foreach other $candidates {
+            lassign [$other getLocation] other_x other_y
+            set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $other
+                set best_distance $distance
+            }
+        }
+        return $best
+    }
+    dict for {name root} $clocks {
+        set inst [$block findInst $name]
+        if {![dict exists $roots $root]} {
+            error "eco: no register of the release is clocked from $root"
+        }
+        set leaf [nearest $inst [dict get $roots $root]]
+        [$inst findITerm CLK] connect [[$leaf findITerm CLK] getNet]
+        [$inst findITerm SE] disconnect
+        [$inst findITerm SE] connect [[$leaf findITerm SE] getNet]
+        puts "eco: $name clocked beside [$leaf getName] from $root"
+    }
+
+    # Splice each new register into the nearest clk chain
+    # The new register goes ahead of the nearest chain flop on its own clock root, whose scan
+    # input it takes over. A flop behind another root differs in clock arrival by up to 30 ps,
+    # which broke hold on the first try (run_clipped ahead of a transform flop, -11.6 ps at FF).
+    # Second stages of synchronizers are left out, so that no first stage feeds two flops.
+    dict for {name root} $clocks {
+        set inst [$block findInst $name]
+        set next [nearest $inst [dict get $chain_flops $root]]
+        set scan_net [[$next findITerm SI] getNet]
+        [$next findITerm SI] disconnect
+        [$inst findITerm SI] connect $scan_net
+        [$next findITerm SI] connect [[$inst findITerm QN] getNet]
+        puts "eco: $name spliced in ahead of [$next getName]"
+    }
+
+    write_db $build_dir/14_eco_place.odb
+    puts "eco: place done"
+    exit
+}
+
+# Repair the new cells and route the changed nets
+# Every start cell is held by its do-not-touch flag, so the repair sizes and buffers new cells
+# alone, and the legalizer moves only those. The global router then starts from the release's guides, and
+# a net is routed again only when it reaches a new cell or lost a pin to a removed gate.
+if {$step eq "route"} {
+    load_stage $build_dir/14_eco_place.odb
+    set block [ord::get_db_block]
+    set added {}
+    foreach name [read_names $build_dir/eco_added.txt] {
+        dict set added $name 1
+    }
+    set start_cells {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $added [$inst getName]]} {
+            lappend start_cells $inst
+        }
+    }
+    set start_names [lmap inst $start_cells {$inst getName}]
+    foreach inst $start_cells {
+        $inst setDoNotTouch 1
+    }
+
+    # Repair slew and capacitance on placement parasitics
+    # Setup and hold are judged on the extraction of the routed block, because the placement
+    # estimate reads the release's own paths up to 22 ps short that pass once extracted, and
+    # repair would then buffer them.
+    estimate_parasitics -placement
+    report_corners "placed"
+    repair_design
+    connect_supplies
+
+    # Legalize the cells that the repair added or resized
+    set status {}
+    foreach inst $start_cells {
+        dict set status $inst [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+    }
+    detailed_placement
+    dict for {inst placement} $status {
+        $inst setPlacementStatus $placement
+    }
+    check_placement -verbose
+    foreach inst $start_cells {
+        $inst setDoNotTouch 0
+    }
+
+    # Find the nets to route again
+    set start_set {}
+    foreach name $start_names {
+        dict set start_set $name 1
+    }
+    set touched {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $start_set [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    foreach name [read_names $build_dir/eco_lost_pins.txt] {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            dict set touched $name $net
+        }
+    }
+    write_names $build_dir/eco_rerouted.txt [dict keys $touched]
+    puts "eco: [dict size $touched] nets to route again"
+
+    # Route them
+    set_global_routing_layer_adjustment M2 0.50
+    set_global_routing_layer_adjustment M3 0.35
+    set_global_routing_layer_adjustment M4-M7 0.15
+    global_route -start_incremental
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        # Reconnect one pin, which marks the net for the incremental route
+        set iterm [lindex [$net getITerms] 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
+    detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 20 -verbose 1
+    write_db $build_dir/15_eco_route.odb
+
+    # Extract and time
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build_dir/15_eco_route.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $build_dir/15_eco_route.spef
+    }
+    report_corners "routed, extracted"
+    read_sdc $project_dir/constraints/shift.sdc
+    report_corners "routed, extracted, shift"
+    puts "eco: route done"
+    exit
+}
+
+error "eco: unknown step $step"
