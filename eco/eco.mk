@@ -136,3 +136,17 @@ eco-signoff:
 ci-eco: eco-src
 	$(MAKE) --no-print-directory eco-model-test eco-cases-check eco-bench-witness
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/ci_clip
+
+# Slack of the release's ten worst endpoints and of the new registers' paths, release against ECO
+.PHONY: eco-paths
+eco-paths:
+	@mkdir -p $(ECO_ROOT)/build/eco/paths
+	for corner in slow fast; do \
+	    for step in release eco; do \
+	        PATHS_STEP=$$step PATHS_CORNER=$$corner PATHS_RELEASE=$(ECO_RELEASE)/6_final PATHS_ECO=$(ECO_FLOW)/6_final \
+	        PATHS_ADDED=$(ECO_FLOW)/eco_added.txt PATHS_OUT=$(ECO_ROOT)/build/eco/paths/$$corner.tsv \
+	        $(OPENROAD) -no_init -no_splash -threads 4 -exit $(ECO_ROOT)/eco/new_paths.tcl \
+	            > $(ECO_ROOT)/build/eco/paths/$$corner.$$step.log 2>&1 || { tail -5 $(ECO_ROOT)/build/eco/paths/$$corner.$$step.log; exit 1; }; \
+	        grep '^paths:' $(ECO_ROOT)/build/eco/paths/$$corner.$$step.log; \
+	    done; \
+	done

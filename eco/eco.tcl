@@ -524,18 +524,45 @@ if {$step eq "route"} {
     set_global_routing_layer_adjustment M2 0.50
     set_global_routing_layer_adjustment M3 0.35
     set_global_routing_layer_adjustment M4-M7 0.15
+    # The incremental route takes up only the nets that change in its own session. A net that
+    # the release had is marked by reconnecting one pin, and a new net, which has no guide yet,
+    # is made again with its pins: marked like the others, the 1,189 new nets got no guide and
+    # were left unrouted (run r13).
     global_route -start_incremental
+    set remade 0
     dict for {name net} $touched {
+        if {[llength [$net getGuides]] == 0} {
+            set iterms [$net getITerms]
+            foreach iterm $iterms {
+                $iterm disconnect
+            }
+            odb::dbNet_destroy $net
+            set net [odb::dbNet_create $block $name]
+            foreach iterm $iterms {
+                $iterm connect $net
+            }
+            incr remade
+            continue
+        }
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
-        # Reconnect one pin, which marks the net for the incremental route
         set iterm [lindex [$net getITerms] 0]
         $iterm disconnect
         $iterm connect $net
     }
     global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
+    set unguided 0
+    dict for {name net} $touched {
+        if {[llength [[$block findNet $name] getGuides]] == 0} {
+            incr unguided
+        }
+    }
+    puts "eco: $remade new nets made again for the router, $unguided touched nets without a guide"
+    if {$unguided > 0} {
+        error "eco: $unguided nets to route have no guide"
+    }
     detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 20 -verbose 1
     write_db $build_dir/15_eco_route.odb
 

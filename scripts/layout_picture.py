@@ -24,6 +24,7 @@ UNITS = [
     ("unassigned", "unassigned", "#d9d9d9"),
 ]
 SLICE_COLOR = "#000000"
+MARKED_COLOR = "#ff00ff"
 MACRO_COLOR = "#f2f2f2"
 STRAP_COLOR = "#f0e8c8"
 TEXT_COLOR = "#202020"
@@ -53,6 +54,7 @@ parser = argparse.ArgumentParser(description="Draw the placed cells of a unit ma
 parser.add_argument("units", help="unit map written by scripts/unit_map.tcl")
 parser.add_argument("png", help="picture to write")
 parser.add_argument("--slices", help="slice table (register, instance, x_um, y_um), its registers marked")
+parser.add_argument("--marked", help="instances to mark, a line each, such as the cells that an ECO added")
 parser.add_argument("--width", type=int, default=1600, help="picture width in pixels")
 arguments = parser.parse_args()
 
@@ -106,10 +108,25 @@ if arguments.slices:
         fail(f"{len(missing)} slice registers are not in the unit map, for example {sorted(missing)[0]}")
     print(f"picture: {len(slices)} slice registers")
 
+# Read the marked cells
+marked = set()
+if arguments.marked:
+    print(f"picture: reading {arguments.marked}")
+    with open(arguments.marked) as file:
+        marked = {line.strip() for line in file if line.strip()}
+    if not marked:
+        fail(f"{arguments.marked} lists no cell")
+    missing = marked - {name for name, _, _ in cells}
+    if missing:
+        fail(f"{len(missing)} marked cells are not in the unit map, for example {sorted(missing)[0]}")
+    print(f"picture: {len(marked)} marked cells")
+
 # Legend entries
 legend = [(label.upper(), key) for key, label, _ in UNITS if counts[key]]
 if slices:
     legend.append(("SLICE REGISTERS", "slice"))
+if marked:
+    legend.append(("ECO CELLS", "marked"))
 
 # Scale and legend size
 # The text is a little larger than in proportion on a small picture, so that it can still be read.
@@ -143,6 +160,7 @@ add_layer("die", "#808080", fill=False).insert(die)
 strap_shapes = add_layer("strap", STRAP_COLOR)
 unit_shapes = {key: add_layer(key, color) for key, _, color in UNITS}
 slice_shapes = add_layer("slice", SLICE_COLOR)
+marked_shapes = add_layer("marked", MARKED_COLOR)
 macro_shapes = add_layer("macro", MACRO_COLOR)
 macro_frame_shapes = add_layer("macro_frame", "#404040", fill=False, width=2)
 text_shapes = add_layer("text", TEXT_COLOR)
@@ -153,6 +171,8 @@ for name, unit, box in cells:
     unit_shapes[unit].insert(box)
     if name in slices:
         slice_shapes.insert(box.enlarged(scale, scale))
+    if name in marked:
+        marked_shapes.insert(box.enlarged(scale, scale))
 
 for box in straps:
     strap_shapes.insert(box)
@@ -192,6 +212,8 @@ for number, (label, key) in enumerate(legend):
     swatch = db.DBox(x, y, x + swatch_px * scale, y + text_px * scale)
     if key == "slice":
         slice_shapes.insert(swatch)
+    elif key == "marked":
+        marked_shapes.insert(swatch)
     else:
         unit_shapes[key].insert(swatch)
     text(label, text_px * scale, x + (swatch_px + 8) * scale, y)

@@ -11,6 +11,8 @@ picture_given   = $(if $(filter command line,$(origin $(1))),$(abspath $($(1))),
 PICTURE_DB     := $(call picture_given,DB,$(PICTURE_ROOT)/build/flow/6_final.odb)
 PICTURE_SLICES := $(call picture_given,SLICES,$(dir $(PICTURE_DB))slices.tsv)
 PICTURE_OUT    := $(call picture_given,OUT,$(PICTURE_ROOT)/build/picture)
+PICTURE_MARKED := $(call picture_given,MARKED,)
+PICTURE_MARK   := $(if $(PICTURE_MARKED),--marked $(PICTURE_MARKED))
 PICTURE_NAME   := $(PICTURE_OUT)/$(basename $(notdir $(PICTURE_DB)))_units
 PICTURE_WIDTH       ?= 1600
 PICTURE_SMALL_WIDTH ?= 700
@@ -33,9 +35,9 @@ $(PICTURE_NAME).tsv: $(PICTURE_DB) $(PICTURE_ROOT)/scripts/unit_map.tcl
 
 # Draw the map at both sizes
 $(PICTURE_NAME).png: $(PICTURE_NAME).tsv $(PICTURE_SLICES) $(PICTURE_ROOT)/scripts/layout_picture.py
-	$(PICTURE_PYTHON) $(PICTURE_ROOT)/scripts/layout_picture.py --slices $(PICTURE_SLICES) \
+	$(PICTURE_PYTHON) $(PICTURE_ROOT)/scripts/layout_picture.py --slices $(PICTURE_SLICES) $(PICTURE_MARK) \
 	    --width $(PICTURE_WIDTH) $< $@
 
 $(PICTURE_NAME)_small.png: $(PICTURE_NAME).tsv $(PICTURE_SLICES) $(PICTURE_ROOT)/scripts/layout_picture.py
-	$(PICTURE_PYTHON) $(PICTURE_ROOT)/scripts/layout_picture.py --slices $(PICTURE_SLICES) \
+	$(PICTURE_PYTHON) $(PICTURE_ROOT)/scripts/layout_picture.py --slices $(PICTURE_SLICES) $(PICTURE_MARK) \
 	    --width $(PICTURE_SMALL_WIDTH) $< $@

@@ -83,6 +83,61 @@ names = ["htrans[0]"]
 reason = "the slave tells transfers from idle and busy cycles by htrans[1] alone: NONSEQ and SEQ are both transfers"
 
 # the release 1.0 final database is the start; pins, outline, placement and clock tree stay
+# The fillers are removed for the new cells and the release's finish step fills the rows again.
+# The check leaves fill out of the placement it compares, so they need no entry here: one
+# named for them matched no change and failed (run r13).
 [frozen]
 start = "$release/6_final.odb"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "the gates listed after them drove only the old next state of irq and response_rdata[4] and are removed by the ECO's sweep (build/eco/flow/eco_removed.txt); the nine registers added to the clock tree are release 1.1's new flops (the patch's synthesized difference), each hung on the nearest leaf of its own clock root"
+except = [
+    # gates swept with the old cones of irq and response_rdata[4]
+    "_130200_",
+    "_130203_",
+    "_130205_",
+    "_130206_",
+    "_130207_",
+    "_130208_",
+    "_130209_",
+    "_130211_",
+    "_130213_",
+    "_130214_",
+    "_130215_",
+    "_130216_",
+    "_130217_",
+    "_130218_",
+    "_130219_",
+    "_130220_",
+    "_130221_",
+    "_130222_",
+    "_130223_",
+    "_130224_",
+    "_130225_",
+    "_130226_",
+    "_130227_",
+    "_130228_",
+    "_130229_",
+    "_130230_",
+    "_130231_",
+    "_130232_",
+    "_130233_",
+    "_130234_",
+    "_130235_",
+    "_130236_",
+    "_130237_",
+    "_130238_",
+    "_130239_",
+    "_144045_",
+    "_144046_",
+    "_144047_",
+    # new sinks of the clock tree
+    "u_registers.irq_enable[4]$_SDFFE_PN0P_",
+    "u_registers.irq_status[4]$_SDFF_PN0_",
+    "u_sequencer.run_clipped$_SDFFE_PP0P_",
+    "u_tone.residual_im_clipped$_DFFE_PP_",
+    "u_tone.residual_re_clipped$_DFFE_PP_",
+    "u_transform.clip$_DFF_P_",
+    "u_transform.lower_clipped[1]$_DFF_P_",
+    "u_transform.lower_clipped[2]$_DFF_P_",
+    "u_transform.u_multiplier.clipped$_DFF_P_",
+]
