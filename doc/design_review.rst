@@ -377,9 +377,11 @@ Plan of release 1.1
 
 Release 1.1 adds the saturation status CLIP as a functional ECO on the routed
 database of release 1.0. The rows below are the cases found in its plan, each
-with the fix that the plan now takes. No run of release 1.1 is on record yet,
-so the last column names the test or check that covers each row, not its
-figures.
+with the fix that the plan now takes. Release 1.1 is not signed off yet: run
+r13, whose new nets were left unrouted, and run r14, which stopped in the
+detailed route, are the ECO's runs so far (runs/r13_eco.rst,
+runs/r14_eco_route.rst), and the last column names the check that covers each
+row and what those runs showed.
 
 .. list-table::
    :header-rows: 1
@@ -420,8 +422,12 @@ figures.
        into the nearest clk chain, ahead of the chain flop whose scan input
        it takes over.
      - the scan shift simulation through every chain on the ECO's final
-       netlist (``make eco-checks``), with the new chain lengths entered in
-       the integration notes' Scan section.
+       netlist (``make eco-checks``). In r13 it passed on all nine chains,
+       four of them longer by two or three flops, as the integration notes'
+       Release 1.1 section gives. A first try had spliced ``run_clipped``
+       ahead of a flop behind the transform's clock gate and missed hold at
+       FF by 11.6 ps on that scan input, so the splice now stays on the
+       register's own clock root.
    * - E3
      - A case that expects CLIP would fail the bench of release 1.0, whose
        files are locked with the release.
@@ -448,12 +454,20 @@ figures.
        ``cells_resized``, which has a goal in the ECO's sign-off
        configuration.
      - the sign-off of ``signoff/soria_mdr_clip.toml``: setup and hold at SS
-       and FF on extracted parasitics, and the goal on ``cells_resized``.
+       and FF on extracted parasitics, and the goal on ``cells_resized``. A
+       first try missed setup by 28.0 ps on ``proc_set_delay2`` to
+       ``response_rdata[21]``, because the bit-4 read cone's pins and the
+       rerouted wire doubled the register's load, so a release output with
+       under 60 ps of slack now drives its new loads through a buffer of its
+       own (7 of 326). Not yet judged on a routed ECO database.
    * - E5
      - The final database of release 1.0 is filled, so the new cells have no
        free site.
      - minor
      - The ECO's edit step removes the fillers before placement, and the
-       release's finish step fills the block again. The ``[frozen]`` section
-       of ``signoff/soria_mdr_clip.toml`` lists the fillers under ``except``.
-     - the frozen check of ``signoff/soria_mdr_clip.toml``.
+       release's finish step fills the block again. The frozen check leaves
+       fill out of the placement it compares, so ``[frozen]`` lists only the
+       swept gates and the new clock sinks under ``except``; an entry for
+       the fillers matched no change and failed.
+     - the frozen check of ``signoff/soria_mdr_clip.toml``, which passed in
+       r13 (pins, pin order, outline, placement, clock tree).

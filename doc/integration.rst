@@ -16,8 +16,8 @@ Views
 -----
 
 ``make views`` builds every hand-off view from the repository, and nothing
-that it builds is committed. Build the views on the release commit (tag
-``v1.0``).
+that it builds is committed. Build the views of release 1.0 on its commit,
+ebb24a3.
 
 .. list-table::
    :header-rows: 1
@@ -510,6 +510,59 @@ the SRAM views. The figures that do are the block's own ones on paths into
 or out of the SRAMs. The worst of them is the hold slack of +5.1 ps at FF in
 run r12, which ends at the write data pin ``wd_in[54]`` of ``set1_test_odd``. Those figures are
 estimates until the real SRAM views are in.
+
+Release 1.1
+-----------
+
+Release 1.1 adds one interrupt source and changes no port, pin, macro or
+clock. It is not signed off yet (the README gives its status), so these are
+the changes that you will see once it is, with the figures of run r13, which
+placed and spliced the new cells as a passing run will.
+
+* ``irq`` gains a fifth source. IRQ_STATUS bit 4 (CLIP) with IRQ_ENABLE bit 4
+  joins the OR of the enabled status bits, in the same register ``irq`` that
+  reaches the hclk pin through its synchronizer. A firmware that leaves
+  IRQ_ENABLE bit 4 at 0, its reset value, sees the interrupt behave as in
+  release 1.0.
+* Nine flops are added and spliced into the clk chains, each ahead of the
+  nearest chain flop on its own clock root, so chain lengths and the inversion
+  at ``scan_out`` change for chains 2, 3, 4 and 6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops, run r13
+     - ``scan_out`` after the chain's length in shifts
+   * - 0, 1, 5
+     - ``clk``
+     - 898 each
+     - ``scan_in`` as shifted in
+   * - 2, 6
+     - ``clk``
+     - 900 each
+     - ``scan_in`` as shifted in
+   * - 3
+     - ``clk``
+     - 899
+     - ``scan_in`` inverted
+   * - 4
+     - ``clk``
+     - 901
+     - ``scan_in`` inverted
+   * - 7
+     - ``clk``
+     - 897
+     - ``scan_in`` inverted
+   * - 8
+     - ``hclk``
+     - 94
+     - ``scan_in`` as shifted in
+
+* The port margins are read from the ECO's Liberty views by its view
+  read-back, which has not run on a routed ECO database yet, so no moved
+  margin is given here.
 
 What the views leave out
 ------------------------

@@ -563,7 +563,29 @@ if {$step eq "route"} {
     if {$unguided > 0} {
         error "eco: $unguided nets to route have no guide"
     }
-    detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 20 -verbose 1
+    # Route in detail, again after a pin without an access point
+    # The router can stop with DRT-1231 on a pin whose net it did not route (run r14: the scan
+    # enable pin of a start flop, on a leaf net that gained new pins). The nets of such pins lose
+    # their wires too and the route runs again, at most three times.
+    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 20 -verbose 1} message]
+        set log [utl::teeStringEnd]
+        if {!$failed} break
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+        if {$attempt == 3 || [llength $pins] == 0} {
+            error "eco: detailed route failed: $message"
+        }
+        foreach {match pin_name} $pins {
+            set separator [string last / $pin_name]
+            set inst [$block findInst [string range $pin_name 0 [expr {$separator - 1}]]]
+            set net [[$inst findITerm [string range $pin_name [expr {$separator + 1}] end]] getNet]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            puts "eco: detailed route stopped at $pin_name, net [$net getName] routed again"
+        }
+    }
     write_db $build_dir/15_eco_route.odb
 
     # Extract and time

@@ -138,3 +138,24 @@ says otherwise. A dash means that the figure does not exist at that stage.
      - 0 router markers, 0 judged deck markers (69 of 345 windows), no open net
      - 31,418 die, 58.3% utilization
      - `r12 <r12_release.rst>`_
+   * - r13
+     - a1e6065
+     - release 1.1 ECO on r12's database (``make eco-views``), then ``signoff run signoff/soria_mdr_clip.toml``: SIGNOFF FAIL, the 1,189 new nets unrouted (routing, LVS, parasitics), rtl differs on 138 untouched registers; own checks pass
+     - +0.6 (new nets unrouted)
+     - 0
+     - +1.4 (FF, new nets unrouted)
+     - 0
+     - 0 router markers; 1,189 open nets
+     - 31,418 die, 58.6% utilization, 1,189 cells added, 38 removed
+     - `r13 <r13_eco.rst>`_
+   * - r14
+     - 516e77d
+     - ECO route with the new nets guided: stopped in the detailed route (DRT-1231); retry added, not run whole
+     - not reached
+     -
+     -
+     - 0
+     - 600 router markers after the 1st iteration
+     -
+     - `r14 <r14_eco_route.rst>`_
+

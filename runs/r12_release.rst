@@ -1,7 +1,7 @@
 r12: release run of release 1.0
 ===============================
 
-``make signoff`` from a fresh clone of commit ebb24a3 (tag ``v1.0``) into an
+``make signoff`` from a fresh clone of commit ebb24a3 (release 1.0) into an
 empty build folder, with the flow at 8 threads: every stage from synthesis,
 ``signoff run signoff/soria_mdr.toml -j 8`` whole, the placement check, the
 project's own checks and the read-back of every hand-off view. ``make

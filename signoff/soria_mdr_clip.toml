@@ -141,3 +141,32 @@ except = [
     "u_transform.lower_clipped[2]$_DFF_P_",
     "u_transform.u_multiplier.clipped$_DFF_P_",
 ]
+
+# Bounds on the frozen figures, from the patch's synthesized difference (runs/r13_eco.rst)
+# The cones of the nine new and two changed registers hold 1,182 cells of the resynthesized
+# netlist; buffers for the release outputs under 60 ps of slack and the repair of new nets may
+# add a tenth more.
+[[goal]]
+figure = "cells_added"
+max = 1300
+
+# the sweep removes exactly the 38 gates that drove only the old next state of the two registers
+[[goal]]
+figure = "cells_removed"
+max = 38
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# threshold-voltage swaps on the six register-read paths that the release passed by 6.8 to
+# 14.3 ps, twelve cells each, which the ECO's new loads and wires can slow
+[[goal]]
+figure = "cells_resized"
+max = 72
+
+# the 326 release outputs that the cones read, the nine clock leaves, scan-enable leaves and scan
+# links of the new flops, the inputs of swept gates, and the neighbours that the router moves
+[[goal]]
+figure = "nets_rerouted"
+max = 600
