@@ -572,14 +572,26 @@ if {$step eq "route"} {
         set failed [catch {detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 20 -verbose 1} message]
         set log [utl::teeStringEnd]
         if {!$failed} break
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+        set pins [lsort -unique [lmap {match pin_name} [regexp -all -inline {Pin (\S+) does not have access point} "$log\n$message"] {set pin_name}]]
         if {$attempt == 3 || [llength $pins] == 0} {
             error "eco: detailed route failed: $message"
         }
-        foreach {match pin_name} $pins {
+        foreach pin_name $pins {
+            # The router prints the name with its brackets escaped, as the database may hold it.
             set separator [string last / $pin_name]
-            set inst [$block findInst [string range $pin_name 0 [expr {$separator - 1}]]]
-            set net [[$inst findITerm [string range $pin_name [expr {$separator + 1}] end]] getNet]
+            set inst_name [string range $pin_name 0 [expr {$separator - 1}]]
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {\\ {}} $inst_name]]
+            }
+            if {$inst eq "NULL"} {
+                error "eco: detailed route stopped at $pin_name, whose instance is not in the database"
+            }
+            set iterm [$inst findITerm [string range $pin_name [expr {$separator + 1}] end]]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                error "eco: detailed route stopped at $pin_name, which has no net"
+            }
+            set net [$iterm getNet]
             if {[$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
             }
