@@ -468,6 +468,7 @@ if {$step eq "route"} {
         }
     }
     set start_names [lmap inst $start_cells {$inst getName}]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
     foreach inst $start_cells {
         $inst setDoNotTouch 1
     }
@@ -517,8 +518,47 @@ if {$step eq "route"} {
             dict set touched $name $net
         }
     }
+    set connected [dict size $touched]
+
+    # Route again the release's nets that cross the new cells low
+    # The new cells stand where the release's fillers stood, under the release's M1 and M2 wires.
+    # Left in place, those wires kept the new pins' access blocked: run r15's detailed route ended
+    # with 570 violations, 480 of them on M2 and 462 between a new net and a release net, and 163
+    # of the 219 release nets in them have an M1 or M2 guide over a new cell. Every release net
+    # with such a guide is routed again, so that the global route can move it.
+    set new_rows {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $start_set [$inst getName]]} continue
+        set box [$inst getBBox]
+        for {set row [expr {[$box yMin] / $row_height}]} {$row <= ([$box yMax] - 1) / $row_height} {incr row} {
+            dict lappend new_rows $row [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} continue
+        set over 0
+        foreach guide [$net getGuides] {
+            if {[[$guide getLayer] getName] ni {M1 M2}} continue
+            set box [$guide getBox]
+            for {set row [expr {[$box yMin] / $row_height}]} {$row <= [$box yMax] / $row_height && !$over} {incr row} {
+                if {![dict exists $new_rows $row]} continue
+                foreach cell [dict get $new_rows $row] {
+                    lassign $cell x0 y0 x1 y1
+                    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                        set over 1
+                        break
+                    }
+                }
+            }
+            if {$over} break
+        }
+        if {$over} {
+            dict set touched [$net getName] $net
+        }
+    }
     write_names $build_dir/eco_rerouted.txt [dict keys $touched]
-    puts "eco: [dict size $touched] nets to route again"
+    puts "eco: [dict size $touched] nets to route again: $connected connect to new cells or lost a pin,\
+        [expr {[dict size $touched] - $connected}] cross new cells on M1 or M2"
 
     # Route them
     set_global_routing_layer_adjustment M2 0.50
@@ -597,6 +637,40 @@ if {$step eq "route"} {
             }
             puts "eco: detailed route stopped at $pin_name, net [$net getName] routed again"
         }
+    }
+    # Route again the nets that the router left in violation
+    # A net named in the router's report loses its wires and keeps its guide, and the route runs
+    # once more; violations left after that stop the stage.
+    for {set round 1} {$round <= 2} {incr round} {
+        set report [open $build_dir/reports/eco_drc.rpt]
+        set markers 0
+        set nets {}
+        while {[gets $report line] >= 0} {
+            if {[string match "violation type:*" [string trim $line]]} {
+                incr markers
+            } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+                foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+                    set net [$block findNet $name]
+                    if {$net ne "NULL" && ![$net isSpecial]} {
+                        dict set nets $name $net
+                    }
+                }
+            }
+        }
+        close $report
+        puts "eco: detailed route left $markers violations on [dict size $nets] signal nets"
+        if {$markers == 0} break
+        if {$round == 2 || [dict size $nets] == 0} {
+            error "eco: detailed route left $markers violations"
+        }
+        dict for {name net} $nets {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            dict set touched $name $net
+        }
+        write_names $build_dir/eco_rerouted.txt [dict keys $touched]
+        detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 20 -verbose 1
     }
     write_db $build_dir/15_eco_route.odb
 

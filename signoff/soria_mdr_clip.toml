@@ -165,8 +165,10 @@ max = 0
 figure = "cells_resized"
 max = 72
 
-# the 326 release outputs that the cones read, the nine clock leaves, scan-enable leaves and scan
-# links of the new flops, the inputs of swept gates, and the neighbours that the router moves
+# the release nets that the route step takes up again: in run r15's placed database 414 that
+# reach a new cell or lost a pin to a swept gate (the 326 release outputs that the cones read,
+# clock and scan-enable leaves, scan links) and 4,073 with an M1 or M2 guide over a new cell,
+# 4,487 in all; r13's router moved 94 neighbours more than it was given, and a fifth is allowed
 [[goal]]
 figure = "nets_rerouted"
-max = 600
+max = 5400
