@@ -470,4 +470,9 @@ row and what those runs showed.
        swept gates and the new clock sinks under ``except``; an entry for
        the fillers matched no change and failed.
      - the frozen check of ``signoff/soria_mdr_clip.toml``, which passed in
-       r13 (pins, pin order, outline, placement, clock tree).
+       r13 (pins, pin order, outline, placement, clock tree). The free sites
+       lie under the release's M1 and M2 wires: in r15 the detailed route
+       ended with 570 violations, 462 of them between a new net and a
+       release net, so the route step now also routes again every release
+       net with an M1 or M2 guide over a new cell and stops on any violation
+       left. Not yet judged on a whole run.

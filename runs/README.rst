@@ -158,4 +158,13 @@ says otherwise. A dash means that the figure does not exist at that stage.
      - 600 router markers after the 1st iteration
      -
      - `r14 <r14_eco_route.rst>`_
-
+   * - r15
+     - bba67cc, ECO stages at d5014e1
+     - release 1.0 from a fresh clone on a new machine: SIGNOFF PASS (29), figures equal to r12's; then the ECO: detailed route past DRT-1231 by the retry, ended with 570 violations
+     - +0.8 (release), -0.8 (ECO after route)
+     - 0
+     - +5.1 (release), +5.4 (ECO after route)
+     - 0
+     - 0 (release), 570 router markers (ECO)
+     - 31,418 die, 58.3% utilization (release)
+     - `r15 <r15_release_rebuild.rst>`_

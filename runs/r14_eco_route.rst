@@ -19,10 +19,13 @@ on the new nets for the first time:
    [ERROR DRT-1231] Pin u_transform.difference_re\[21\]$_DFF_P_/SE does not have access point
    flow: eco-route failed
 
-The pin is the scan enable of a start flop on a scan-enable leaf net that
-gained new pins from the ECO's flops, and the router stopped with it in its
-second iteration, 34 minutes into the stage. r13 never reached this point,
-since its detailed route had no new net to route.
+The pin is the scan enable of a start flop, and the router stopped with it in
+its second iteration, 34 minutes into the stage. r13 never reached this point,
+since its detailed route had no new net to route. (Corrected after run r15:
+this record first said that the pin's scan-enable leaf net had gained new
+pins from the ECO's flops. It had not: the net, ``net1076``, has 14 pins, none
+of them a new cell's, and it kept its release wire, so it was not one of the
+nets routed again. runs/r15_release_rebuild.rst gives the check.)
 
 Fix: the route step reads the router's log, takes the wires off the net of
 each pin that DRT-1231 names and routes again, at most three times (the same
