@@ -98,6 +98,58 @@ Timing of r15's ECO after the route (extracted, before the swap rounds): setup
 at SS -0.8 ps, hold at FF +5.4 ps in mode func; shift setup +626.9 ps at SS and
 hold +5.4 ps at FF. These stand on a database with 570 routing violations.
 
+The ECO's sign-off
+------------------
+
+``make signoff`` then ran ``make eco-signoff`` on the ECO's final database
+(route with 570 router violations, one threshold-voltage swap in the swap
+rounds, fill, GDS and views), with the configuration as it stood at d5014e1:
+
+.. code-block:: text
+
+   SIGNOFF FAIL soria_mdr_clip (not signed off): 24 passed; failed: lvs, parasitics, goals;
+   open: rtl, routing, record; not applicable: antenna, rebuilt, levels, faults
+
+- ``lvs`` and ``parasitics`` passed all their own items; they failed only
+  because their pending rows (r13's unrouted nets) no longer matched a
+  failure, and the rows are removed.
+- ``goals``: ``nets_rerouted`` was 1,945 against a bound of 600. The retry
+  and the stalled route moved far more release nets than the 414 that the
+  step gave the router. The bound now follows from the nets that the new
+  route step takes up (``signoff/soria_mdr_clip.toml``).
+- ``routing`` did not finish: with the machine's memory nearly spent by the
+  sign-off (about 15 GB) beside the next run's detailed route (31 GB), one of
+  the check's tile runs was stopped by hand (exit -15), and the kernel's
+  out-of-memory killer stopped that detailed route (run r16, started on this
+  run's databases with the new route step) in the same minute. The router's own count of 570 violations stands for it.
+- ``rtl``: the same 138 registers as in r13.
+- ``drc`` passed (the deck found nothing in its windows), as did ``frozen``,
+  ``equiv``, ``gatesim``, ``slack``, ``ir`` and the rest.
+
+Sign-off figures of the ECO database, beside release 1.0's (r15's release
+half):
+
+.. code-block:: text
+
+   figure                          release 1.0       ECO (r15)
+   setup func SS / TT / FF (ps)    +0.8/+200.4/+267.0  +0.1/+200.4/+266.2
+   setup shift SS (ps)             +622.2            +622.1
+   hold FF (ps)                    +5.1              +5.4
+   IR drop (% of VDD)              1.79              1.79
+   power (mW)                      70.54             70.62
+   placed cells                    88,298            89,449
+   utilization (%)                 58.26             58.60
+   frozen: cells added, removed, moved, resized    1,189, 38, 0, 1
+   frozen: nets rerouted                           1,945
+
+The project's own checks and the read-back passed on the ECO database:
+latency 7 on 65 port pairs, slices worst 0.540 um, SLVT 0 of 89,449 cells,
+scan shift through nine chains of 7,285 flops (898, 898, 900, 899, 901, 898,
+900, 897 and 94, as in r13), the four-state reset on the patched RTL and the
+ECO netlist, the gate witness on all twelve runs of the patched bench, and
+the read-back of all eleven views (``views-check: PASS``). ``make signoff``
+exited 2 at 01:06, after 344 minutes, since the ECO's sign-off failed.
+
 Timing of r15's ECO database
 ----------------------------
 
@@ -167,3 +219,15 @@ RTL-derived names have drivers of the same kind in both. The failing netlist
 differs from the passing one in the gates that release 1.0's route-stage
 repairs and swap rounds sized, buffered and added. The cause inside the check
 is not found. It stays open in ``signoff/pending``.
+
+Run r16
+-------
+
+``make eco-views ECO_RELEASE=<r15's build/flow>`` at commit 4e85b7a, on this
+run's release database, in a build folder of its own. The edit and place
+stages gave the same counts as above, and the route step took up 5,676 nets
+(1,603 that reach a new cell or lost a pin, 4,073 release nets with an M1 or
+M2 guide over a new cell), all guided. Its detailed route was killed by the
+kernel for memory 29 minutes in (7,334 violations at 20% of the 0th
+iteration), beside this run's sign-off. It was started again alone at 01:07;
+its result is in its own record when it has one.
