@@ -53,13 +53,15 @@ ci: model-test bench-witness witness-demo ci-signoff ci-eco place-check ci-early
 # Whole sign-off: every stage from the sources to GDS and the views, the signoff command, then the
 # project's own checks on the routed database and the final netlist, and the read-back of the
 # views, which compares their timing with the signoff command's. Release 1.1's ECO is built from
-# the release database while the release is signed off, and is then signed off the same way
-# (eco-signoff). It fails if any of them fails.
+# the release database once the release's signoff command has ended, beside the project's own
+# checks, and is then signed off the same way (eco-signoff). It fails if any of them fails.
+# The ECO's detailed route takes about 31 GB and the signoff command up to 15 GB: run side by side
+# in run r15 they left under 1 GB of the machine's 48 GB free.
 signoff: views
 	@status=0; mkdir -p build/eco; \
-	echo "signoff: building the ECO beside the release's sign-off, log in build/eco/make.log"; \
-	$(MAKE) --no-print-directory eco-views > build/eco/make.log 2>&1 & eco=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
+	echo "signoff: building the ECO beside the release's own checks, log in build/eco/make.log"; \
+	$(MAKE) --no-print-directory eco-views > build/eco/make.log 2>&1 & eco=$$!; \
 	$(MAKE) place-check || status=1; \
 	$(MAKE) checks DB=$(FLOW_BUILD)/6_final.odb NETLIST=$(FLOW_BUILD)/6_final.v || status=1; \
 	$(MAKE) views-check || status=1; \
