@@ -459,7 +459,9 @@ row and what those runs showed.
        ``response_rdata[21]``, because the bit-4 read cone's pins and the
        rerouted wire doubled the register's load, so a release output with
        under 60 ps of slack now drives its new loads through a buffer of its
-       own (7 of 326). Not yet judged on a routed ECO database.
+       own (7 of 326). In r16, routed clean, setup at SS is +0.9 ps after one
+       threshold-voltage swap, ``response_rdata[21]`` has +24.2 ps, and the
+       sign-off's slack and goals checks pass.
    * - E5
      - The final database of release 1.0 is filled, so the new cells have no
        free site.
@@ -475,4 +477,5 @@ row and what those runs showed.
        ended with 570 violations, 462 of them between a new net and a
        release net, so the route step now also routes again every release
        net with an M1 or M2 guide over a new cell and stops on any violation
-       left. Not yet judged on a whole run.
+       left. In r16 the route ended with 0 violations and the sign-off's
+       routing, LVS and DRC checks passed.

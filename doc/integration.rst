@@ -516,8 +516,8 @@ Release 1.1
 
 Release 1.1 adds one interrupt source and changes no port, pin, macro or
 clock. It is not signed off yet (the README gives its status), so these are
-the changes that you will see once it is, with the figures of runs r13 and
-r15, which placed and spliced the new cells as a passing run will.
+the changes that you will see once it is, with the figures of runs r13,
+r15 and r16, which placed and spliced the new cells as a passing run will.
 
 * ``irq`` gains a fifth source. IRQ_STATUS bit 4 (CLIP) with IRQ_ENABLE bit 4
   joins the OR of the enabled status bits, in the same register ``irq`` that
@@ -533,7 +533,7 @@ r15, which placed and spliced the new cells as a passing run will.
 
    * - chain
      - clock
-     - flops, runs r13 and r15
+     - flops, runs r13, r15 and r16
      - ``scan_out`` after the chain's length in shifts
    * - 0, 1, 5
      - ``clk``
@@ -560,14 +560,12 @@ r15, which placed and spliced the new cells as a passing run will.
      - 94
      - ``scan_in`` as shifted in
 
-* Port margins move by a few picoseconds. On run r15's ECO database,
-  whose route still had 570 router violations and so is not a sign-off
-  result, ``eco/new_paths.tcl`` timed every data port on both databases:
-  setup margins at SS moved by -2.0 to +0.6 ps (the largest loss on
-  ``res_data[52]``, 237.1 to 235.1 ps) and hold margins at FF by -1.2 to
-  +1.4 ps (``scan_in[7]``, 63.2 to 62.0 ps). The ECO's views passed their
-  read-back on that database. The figures of the signed-off ECO will
-  replace these.
+* Port margins move by a few picoseconds. On run r16's ECO database,
+  ``make eco-paths`` timed every data port on both databases: setup margins
+  at SS moved by -3.7 to +0.8 ps (the largest loss on ``aln_data[52]``,
+  426.2 to 422.5 ps) and hold margins at FF by -0.6 to +1.8 ps
+  (``aln_data[6]``, 25.9 to 25.3 ps). Release 1.1 is not signed off, so
+  these figures are not yet those of a release.
 
 What the views leave out
 ------------------------

@@ -168,3 +168,13 @@ says otherwise. A dash means that the figure does not exist at that stage.
      - 0 (release), 570 router markers (ECO)
      - 31,418 die, 58.3% utilization (release)
      - `r15 <r15_release_rebuild.rst>`_
+   * - r16
+     - 4e85b7a (sign-off configuration at 0693893)
+     - ECO on r15's release database, route step taking up release nets over new cells: routed clean, SIGNOFF FAIL with 27 passed (routing failed only on its stale pending row; rtl and record open)
+     - +0.9
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0 router markers, DRC deck passes
+     - 31,418 die, 58.6% utilization
+     - `r16 <r16_eco_route.rst>`_
