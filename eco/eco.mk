@@ -124,6 +124,7 @@ eco-views-check:
 eco-signoff:
 	@status=0; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j 8 || status=1; \
+	$(MAKE) --no-print-directory eco-rtl-standin || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	$(MAKE) --no-print-directory eco-bench-witness || status=1; \
 	$(MAKE) --no-print-directory eco-views-check || status=1; \
@@ -150,3 +151,43 @@ eco-paths:
 	        grep '^paths:' $(ECO_ROOT)/build/eco/paths/$$corner.$$step.log; \
 	    done; \
 	done
+
+# Stand-in for the signoff command's rtl check on the ECO database
+# The command's rtl check fails on the ECO's final database with 138 registers that the ECO does
+# not touch, and passes on the same ECO made on the post-CTS database, whose netlist the own
+# comparison below finds equal to the final one in every next state (README, "Release 1.1").
+# Until that is settled, two steps stand in for it: the command's rtl check alone on the
+# resynthesized netlist's database (files.odb by -D final=), and the own comparison of the final
+# netlist with that resynthesized netlist, register by register. eco-compare-mutant is the
+# comparison's failing run: one gate of the final netlist changed must be reported.
+ECO_COMPARE      := $(ECO_ROOT)/build/eco/compare
+ECO_COMPARE_LIBS  = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(ECO_LIBERTY)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)))
+ECO_COMPARE_RUN   = $(PYTHON) $(ECO_ROOT)/eco/compare_netlists.py --gold $(ECO_SYNTH)/1_2_yosys.v \
+    --gate $(ECO_FLOW)/6_final.v --liberty $(ECO_COMPARE_LIBS)
+
+.PHONY: eco-rtl-standin eco-rtl-synth eco-compare eco-compare-mutant
+
+eco-rtl-standin:
+	@status=0; \
+	$(MAKE) --no-print-directory eco-rtl-synth || status=1; \
+	$(MAKE) --no-print-directory eco-compare || status=1; \
+	$(MAKE) --no-print-directory eco-compare-mutant || status=1; \
+	exit $$status
+
+eco-rtl-synth:
+	@echo "eco-rtl-synth: the rtl check alone on the resynthesized netlist; the pending row for the final database has nothing to match here, so the verdict line fails and rtl_synth_result.py judges the check's items"
+	-signoff run $(ECO_SIGNOFF_CONFIG) --only rtl -j 4 -D final=$(ECO_SYNTH_DB) --out build/signoff/soria_mdr_clip_rtl_synth
+	$(PYTHON) $(ECO_ROOT)/eco/rtl_synth_result.py build/signoff/soria_mdr_clip_rtl_synth/report.json
+
+eco-compare:
+	$(ECO_COMPARE_RUN) --work $(ECO_COMPARE)/final
+
+eco-compare-mutant:
+	@mkdir -p $(ECO_COMPARE); \
+	if $(ECO_COMPARE_RUN) --work $(ECO_COMPARE)/mutant --mutate > $(ECO_COMPARE)/mutant.log 2>&1; then \
+	    cat $(ECO_COMPARE)/mutant.log; echo "eco-compare-mutant: FAIL: the changed gate was not reported"; exit 1; \
+	elif grep -q '^compare: FAIL: ABC: SATISFIABLE' $(ECO_COMPARE)/mutant.log; then \
+	    grep '^compare:' $(ECO_COMPARE)/mutant.log; echo "eco-compare-mutant: PASS: the changed gate is reported"; \
+	else \
+	    cat $(ECO_COMPARE)/mutant.log; echo "eco-compare-mutant: FAIL: the run stopped before its proof"; exit 1; \
+	fi

@@ -178,3 +178,13 @@ says otherwise. A dash means that the figure does not exist at that stage.
      - 0 router markers, DRC deck passes
      - 31,418 die, 58.6% utilization
      - `r16 <r16_eco_route.rst>`_
+   * - r17
+     - the commit that adds its record
+     - checks only, no build: rtl on r16's ECO database with signoff 1.6d (fails as before), rtl alone on the resynthesized netlist (passes), own netlist comparison (r16's final netlist equal to the post-CTS ECO's and to the resynthesized netlist; a changed gate fails it)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `r17 <r17_rtl_check.rst>`_

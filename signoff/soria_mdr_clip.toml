@@ -6,10 +6,13 @@ patience = 4
 [vars]
 layout = "build/eco/flow"
 release = "build/flow"
+# the database under sign-off; the rtl check's stand-in (README, "Release 1.1") runs that check
+# alone on the resynthesized netlist's database with -D final=...
+final = "build/eco/flow/6_final.odb"
 
 [files]
 synth = "$layout/orfs/results/asap7/soria_mdr/base/1_2_yosys.v"
-odb = "$layout/6_final.odb"
+odb = "$final"
 gds = "$layout/6_final.gds"
 
 [[mode]]
