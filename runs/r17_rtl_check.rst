@@ -78,6 +78,10 @@ database (``-D final=<1_synth.odb>``: ports, outputs, 7,318 registers, their
 clocks and resets and 718 macro inputs proved, 262 s; its only failing item
 is the pending row for the final database, which matches nothing there).
 
+``eco/rtl_synth_result.py``, which reads that run's report for ``make
+eco-rtl-synth``, passes on it and fails on the final database's report (its
+registers item), and on a missing report.
+
 The same check therefore passes one netlist and fails another whose every
 register, clock-gate enable, macro input and RTL-named net has the same
 function: its verdict on the final database follows the gate structure that
