@@ -93,5 +93,22 @@ the resynthesized one, and the comparison's failing run on a changed gate.
 The signoff command's own ``equiv`` check, which passed in r16, proves the
 same equality as the second row.
 
+The figures recorded
+---------------------
+
+``signoff run signoff/soria_mdr_clip.toml --record -j 6 -D release=<r15's
+build/flow>`` on r16's database wrote the ECO configuration's 16 figures to
+runs/signoff.csv (setup +0.866 ps at SS, hold +5.443 ps at FF, 70.618 mW,
+wire 573,848 um, 77,392 synthesized cells, 30,900 timed endpoints):
+
+.. code-block:: text
+
+   SIGNOFF FAIL soria_mdr_clip (not signed off): 28 passed; failed: record; open: rtl;
+   not applicable: antenna, rebuilt, levels, faults
+
+record failed only on its pending row, which nothing matched once the
+figures were written; the row is removed. Every other check passed as in
+r16, and rtl stayed open.
+
 Not done: the check's internals were not read, so which of its readings it
 reports, and why, is inferred from the register counts above and not seen.
