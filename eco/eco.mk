@@ -175,7 +175,7 @@ eco-rtl-standin:
 	exit $$status
 
 eco-rtl-synth:
-	@echo "eco-rtl-synth: the rtl check alone on the resynthesized netlist; the pending row for the final database has nothing to match here, so the verdict line fails and rtl_synth_result.py judges the check's items"
+	@echo "eco-rtl-synth: the rtl check alone on the resynthesized netlist; its pending row stands for the final database and matches nothing here, so rtl_synth_result.py judges the check's own items"
 	-signoff run $(ECO_SIGNOFF_CONFIG) --only rtl -j 4 -D final=$(ECO_SYNTH_DB) --out build/signoff/soria_mdr_clip_rtl_synth
 	$(PYTHON) $(ECO_ROOT)/eco/rtl_synth_result.py build/signoff/soria_mdr_clip_rtl_synth/report.json
 

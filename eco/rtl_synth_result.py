@@ -4,8 +4,9 @@
 That run judges only the rtl check, with files.odb set to the resynthesized netlist's database.
 It passes when each of the check's items ports, outputs, registers, clocks, resets and macros
 passed. The one other item that may fail is the pending-row item for soria_mdr_clip:rtl, which
-stands for the final database and so matches nothing in this run. A missing report, check or
-item, or any other failure, fails.
+stands for the final database and so matches nothing in this run (with a row whose reason starts
+with 'tool:', signoff 1.6d makes that a note instead, run r18). A missing report, check or item,
+or any other failure, fails.
 
     rtl_synth_result.py build/signoff/soria_mdr_clip_rtl_synth/report.json
 """

@@ -188,3 +188,13 @@ says otherwise. A dash means that the figure does not exist at that stage.
      - -
      - -
      - `r17 <r17_rtl_check.rst>`_
+   * - r18
+     - fb41825, ECO stages at 3d5206e
+     - ``make signoff`` from a fresh clone: release 1.0 SIGNOFF PASS (29), figures r12's; the ECO routed clean, netlist r16's, SIGNOFF OPEN with 29 passed and rtl open (tool fault); stand-in, own checks, witness and read-back pass
+     - +0.8 (release), +0.9 (ECO)
+     - 0
+     - +5.1 (release), +5.4 (ECO)
+     - 0
+     - 0 router markers, DRC deck passes
+     - 31,418 die, 58.3% (release), 58.6% (ECO) utilization
+     - `r18 <r18_release_1_1_candidate.rst>`_
