@@ -38,6 +38,7 @@ def main():
     parser.add_argument("netlist", help="yosys JSON of the resynthesized netlist")
     parser.add_argument("--old-netlist", required=True, help="synthesized Verilog netlist of the start database")
     parser.add_argument("--changed", required=True, help="changed registers, a line each, # for comments")
+    parser.add_argument("--removed", required=True, help="registers of the start netlist that the change removes")
     parser.add_argument("--top", default="soria_mdr")
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--output", required=True)
@@ -48,19 +49,33 @@ def main():
     ports = port_bits(module)
     driver = drivers(module)
     old_registers = set(re.findall(r"^\s*(?:DFF|SDF)\S+\s+\\?(\S+)", open(args.old_netlist).read(), re.M))
-    changed = [line.split("#")[0].strip() for line in open(args.changed)]
-    changed = [name for name in changed if name]
+    registers = {name for name, cell in cells.items() if REGISTER.match(cell["type"])}
+
+    # expand the changed registers; a * stands for any text, such as a bus index
+    changed = []
+    for line in open(args.changed):
+        pattern = line.split("#")[0].strip()
+        if not pattern:
+            continue
+        if "*" not in pattern:
+            if pattern not in registers:
+                sys.exit(f"cones: changed register {pattern} is not in the new netlist")
+            changed.append(pattern)
+            continue
+        expression = re.compile(re.escape(pattern).replace(r"\*", ".*") + "$")
+        matches = sorted(name for name in registers & old_registers if expression.match(name))
+        if not matches:
+            sys.exit(f"cones: changed registers {pattern} match no register of both netlists")
+        changed += matches
 
     # sort the registers
-    registers = {name for name, cell in cells.items() if REGISTER.match(cell["type"])}
     new_registers = sorted(registers - old_registers)
     removed = sorted(old_registers - registers)
-    missing = [name for name in changed if name not in registers]
-    if missing:
-        sys.exit(f"cones: changed registers not in the new netlist: {missing}")
-    if removed:
-        sys.exit(f"cones: registers of the start netlist that the new one lacks: {removed}")
-    print(f"cones: {len(registers)} registers, {len(new_registers)} new, {len(changed)} changed")
+    listed = [line.split("#")[0].strip() for line in open(args.removed)]
+    listed = sorted(name for name in listed if name)
+    if removed != listed:
+        sys.exit(f"cones: the start netlist's registers that the new one lacks are {removed}, not {listed}")
+    print(f"cones: {len(registers)} registers, {len(new_registers)} new, {len(changed)} changed, {len(removed)} removed")
     for name in new_registers:
         print(f"cones: new register {name} ({cells[name]['type']})")
 
@@ -138,8 +153,10 @@ def main():
                 output.write(f"pin\t{cell_name(name)}\t{pin}\t{text(ref)}\n")
         for name, pin, ref in rewires:
             output.write(f"rewire\t{name}\t{pin}\t{text(ref)}\n")
+        for name in removed:
+            output.write(f"remove\t{name}\n")
     print(f"cones: {combinational} gates and {len(new_registers)} registers to copy, "
-          f"{len(rewires)} registers to rewire, written to {args.output}")
+          f"{len(rewires)} registers to rewire, {len(removed)} to remove, written to {args.output}")
 
 
 if __name__ == "__main__":

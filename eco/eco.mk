@@ -66,10 +66,10 @@ eco-edits eco-edit eco-place eco-route eco-close eco-finish eco-views: FLOW_BUIL
 # List the cones to copy
 # Yosys writes the resynthesized netlist as JSON, with the kit's Liberty for pin directions.
 eco-edits: eco-synth
-	$(call flow_stage,eco-edits,$(ECO_FLOW)/eco-synth.stamp $(ECO_RELEASE)/synth.stamp $(ECO_ROOT)/eco/cones.py $(ECO_ROOT)/eco/changed_registers,$(ECO_FLOW)/eco_edits.tsv,\
+	$(call flow_stage,eco-edits,$(ECO_FLOW)/eco-synth.stamp $(ECO_RELEASE)/synth.stamp $(ECO_ROOT)/eco/cones.py $(ECO_ROOT)/eco/changed_registers $(ECO_ROOT)/eco/removed_registers,$(ECO_FLOW)/eco_edits.tsv,\
 	    yosys -q -p "$(foreach lib,$(ECO_JSON_LIBS),read_liberty -lib $(lib);) read_verilog $(ECO_SYNTH)/1_2_yosys.v; hierarchy -top soria_mdr; write_json $(ECO_FLOW)/synth.json" && \
 	    $(PYTHON) $(ECO_ROOT)/eco/cones.py $(ECO_FLOW)/synth.json --old-netlist $(ECO_RELEASE)/orfs/results/asap7/soria_mdr/base/1_2_yosys.v \
-	        --changed $(ECO_ROOT)/eco/changed_registers --output $(ECO_FLOW)/eco_edits.tsv)
+	        --changed $(ECO_ROOT)/eco/changed_registers --removed $(ECO_ROOT)/eco/removed_registers --output $(ECO_FLOW)/eco_edits.tsv)
 
 eco-edit: eco-edits
 	$(call flow_stage,eco-edit,$(ECO_FLOW)/eco-edits.stamp $(ECO_RELEASE)/finish.stamp $(ECO_COMMON),$(ECO_FLOW)/13_eco_edit.odb,$(call ECO_STEP,edit))
@@ -121,8 +121,17 @@ eco-views-check:
 	$(MAKE) --no-print-directory views-check VIEWS_FLOW=$(ECO_FLOW) VIEWS_OUTPUT=$(ECO_ROOT)/build/eco/readback \
 	    VIEWS_SIGNOFF=$(ECO_ROOT)/build/signoff/soria_mdr_clip/report.json
 
+# Write the [frozen] exceptions of the ECO's configuration from its edit step, or compare them
+.PHONY: eco-frozen-except eco-frozen-check
+eco-frozen-except:
+	$(PYTHON) $(ECO_ROOT)/eco/frozen_except.py $(ECO_SIGNOFF_CONFIG) --flow $(ECO_FLOW)
+
+eco-frozen-check:
+	$(PYTHON) $(ECO_ROOT)/eco/frozen_except.py $(ECO_SIGNOFF_CONFIG) --flow $(ECO_FLOW) --check
+
 eco-signoff:
 	@status=0; \
+	$(MAKE) --no-print-directory eco-frozen-check || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j 8 || status=1; \
 	$(MAKE) --no-print-directory eco-rtl-standin || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \

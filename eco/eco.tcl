@@ -181,6 +181,7 @@ if {$step eq "edit"} {
     set rewired {}
     set removed_cells {}
     set lost_nets {}
+    set removals {}
     while {[gets $edits line] >= 0} {
         if {[string match #* $line]} continue
         set fields [split $line \t]
@@ -272,15 +273,57 @@ if {$step eq "edit"} {
                     $iterm connect $net
                 }
             }
+            remove {
+                lappend removals [database_name [lindex $fields 1]]
+            }
             default {
                 error "eco: unknown edit '$line'"
             }
         }
     }
     close $edits
+
+    # Remove the registers that the change drops
+    # The register goes first and its next state cone is swept, which can read the register
+    # itself. Its output then feeds only the scan chain, so those loads take its scan input instead
+    # and the chain closes over the gap.
+    foreach name $removals {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "eco: no register $name to remove"
+        }
+        set scan_net [[$inst findITerm SI] getNet]
+        set output_name [[[$inst findITerm QN] getNet] getName]
+        set data_net [[$inst findITerm D] getNet]
+        foreach pin {SI D CLK SE} {
+            set net [[$inst findITerm $pin] getNet]
+            if {$net ne "NULL"} {
+                lappend lost_nets [$net getName]
+            }
+        }
+        lappend removed_cells [$inst getName]
+        odb::dbInst_destroy $inst
+        remove_dead_net $data_net
+        set output_net [$block findNet $output_name]
+        if {$output_net eq "NULL"} continue
+        set chain_loads [$output_net getITerms]
+        foreach iterm $chain_loads {
+            set load_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            if {[[$iterm getMTerm] getName] ne "SI" && ![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+                error "eco: $name is removed but $load_name still reads it"
+            }
+        }
+        foreach iterm $chain_loads {
+            $iterm disconnect
+            $iterm connect $scan_net
+            puts "eco: $name removed, [[$iterm getInst] getName] takes its scan input"
+        }
+        odb::dbNet_destroy $output_net
+    }
     connect_supplies
     puts "eco: [llength $new_cells] cells added ([llength $new_registers] registers),\
-        [llength $rewired] registers rewired, [llength $removed_cells] dead gates removed"
+        [llength $rewired] registers rewired, [llength $removals] registers and\
+        [expr {[llength $removed_cells] - [llength $removals]}] dead gates removed"
 
     write_names $build_dir/eco_added.txt $new_cells
     write_names $build_dir/eco_removed.txt $removed_cells

@@ -69,7 +69,7 @@ diff -ru a/rtl/soria_registers.sv b/rtl/soria_registers.sv
    output logic                 irq,
  
    output logic                 data_set,
-@@ -235,21 +236,24 @@
+@@ -235,38 +236,44 @@
    end
  
    // collect the interrupt events
@@ -102,7 +102,83 @@ diff -ru a/rtl/soria_registers.sv b/rtl/soria_registers.sv
        end
        irq <= |(irq_status & irq_enable);
      end
-@@ -318,8 +322,8 @@
+   end
+ 
+   // copy the correlator sums for reading
+-  // A pass that ends while the copy is frozen leaves it stale until the release. If the next
+-  // pass is already running at the release, the copy waits for that pass to end, because the
+-  // correlator's sums are partial during a pass.
++  // Every pass that ends is kept with its count and start lag. The copy takes the pass as it
++  // ends, or the kept one at the release when the last pass ended while the copy was frozen.
++  // The correlator never waits for the release, because a later pass only replaces the kept
++  // one.
+   logic                freeze;
+   logic                release_copy;
+   logic                frozen;
+   logic                stale;
+-  logic                passing;
+   logic                copy;
+   logic [15:0]         pass_count;
+   logic [15:0]         pass_next;
++  logic [15:0]         kept_pass;
++  logic [9:0]          kept_lag;
++  logic [32*LAGS-1:0]  kept_sums;
+   logic [15:0]         copy_pass;
+   logic [9:0]          copy_lag;
+   logic [32*LAGS-1:0]  copy_sums;
+@@ -274,13 +281,12 @@
+   assign freeze = register_read & (offset == 6'd14);
+   assign release_copy = register_read & (offset == LAST_SUM);
+   assign pass_next = pass_count + {15'd0, corr_done};
+-  assign copy = (corr_done | stale) & ((~frozen & ~freeze) | release_copy) & (corr_done | ~passing);
++  assign copy = (corr_done | stale) & ((~frozen & ~freeze) | release_copy);
+ 
+   always_ff @(posedge clk) begin
+     if (rst) begin
+       frozen <= 1'b0;
+       stale <= 1'b0;
+-      passing <= 1'b0;
+       pass_count <= 16'd0;
+     end else begin
+       if (freeze) begin
+@@ -289,24 +295,28 @@
+         frozen <= 1'b0;
+       end
+       stale <= (stale | corr_done) & ~copy;
+-      if (corr_start) begin
+-        passing <= 1'b1;
+-      end else if (corr_done) begin
+-        passing <= 1'b0;
+-      end
+       pass_count <= pass_next;
+     end
+   end
+ 
++  // keep the pass that ends; it is read only once stale is set, so it needs no reset
++  always_ff @(posedge clk) begin
++    if (corr_done) begin
++      kept_pass <= pass_next;
++      kept_lag <= corr_pass_lag;
++      kept_sums <= corr_sums;
++    end
++  end
++
+   always_ff @(posedge clk) begin
+     if (rst) begin
+       copy_pass <= 16'd0;
+       copy_lag <= 10'd0;
+       copy_sums <= '0;
+     end else if (copy) begin
+-      copy_pass <= pass_next;
+-      copy_lag <= corr_pass_lag;
+-      copy_sums <= corr_sums;
++      copy_pass <= corr_done ? pass_next : kept_pass;
++      copy_lag <= corr_done ? corr_pass_lag : kept_lag;
++      copy_sums <= corr_done ? corr_sums : kept_sums;
+     end
+   end
+ 
+@@ -318,8 +328,8 @@
        6'd0: register_value = IDENTITY;
        6'd1: register_value = {28'd0, control_set, 2'd0, run};
        6'd2: register_value = {25'd0, frozen, preset_pending, clear_pending, proc_set, avg_set, proc_busy, averaging};
