@@ -5,8 +5,10 @@ This document gives what you see at the ports and registers of soria-mdr:
 the pins, the result beats, the AHB-Lite address map and registers, and the
 outcome wherever two requests can meet on one address or resource. The
 arithmetic behind the results is in the specification. It describes release
-1.1, which differs from release 1.0 only in the saturation status bit CLIP
-and its enable.
+1.1, which differs from release 1.0 in two points: the saturation status bit
+CLIP with its enable, and the copy of the correlator sums. In release 1.0 a
+pass that ends while the copy is frozen never appears if the release comes
+after the next pass has started.
 
 Ports
 -----
@@ -130,7 +132,9 @@ Result beats
 ~~~~~~~~~~~~
 
 Each tone gives four beats on ``res_data``, in this order. A beat moves when
-``res_valid`` and ``res_ready`` are both high. Tones come in order 0 to T-1.
+``res_valid`` and ``res_ready`` are both high. Once ``res_valid`` is high,
+``res_valid`` and ``res_data`` hold until the beat is taken. Tones come in
+order 0 to T-1.
 ``res_data`` sits beside ``aln_data`` on the east edge in the same bit order,
 but carries these fields, not samples.
 
@@ -171,7 +175,10 @@ domain. A transfer completes with ERROR (the usual two-cycle response) when:
   busy (nothing of that write takes effect),
 * clk is in reset when the clk half takes the request.
 
-IDLE and BUSY transfers are answered with OKAY and no wait state.
+A CONTROL write is checked against RUN and processing as they were before the
+write. In one write, APPLY acts before PROCESS, and PROCESS takes the SET bit
+of the same write. IDLE and BUSY transfers are answered with OKAY and no wait
+state.
 
 Address map
 ~~~~~~~~~~~
@@ -195,7 +202,8 @@ Registers
 
 Shadow registers (S in the table) take effect with the record settings, as the
 specification's Settings section states. Reads of a shadow register return
-the shadow value. RO registers ignore writes.
+the shadow value. RO registers ignore writes. Bits outside the fields read 0
+and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -222,8 +230,8 @@ the shadow value. RO registers ignore writes.
      - RO
      - 0
      - bit 0 averaging, bit 1 processing busy, bit 2 averager's set, bit 3
-       processing set, bit 4 clear pending, bit 5 preset pending, bit 6 copy
-       frozen
+       the set last given to processing (0 after the clk reset), bit 4 clear
+       pending, bit 5 preset pending, bit 6 copy frozen
    * - 0x00C
      - IRQ_STATUS
      - W1C
@@ -246,7 +254,7 @@ the shadow value. RO registers ignore writes.
      - OVERRUN_COUNT
      - RO
      - 0
-     - records discarded since the clk reset
+     - records discarded at an overrun since the clk reset
    * - 0x01C
      - PERIODS
      - S
@@ -304,12 +312,36 @@ the shadow value. RO registers ignore writes.
 ``irq`` is high while any IRQ_STATUS bit, CLIP included, is set together
 with its IRQ_ENABLE bit. The
 events are: RECORD when an average completes and its set goes to processing,
-PASS when a correlation pass ends and its sums are copied, OVERRUN when a
-completed record is discarded, DONE when processing releases its set, and
-CLIP with the DONE of a run that saturated a result. The specification's
+PASS when a correlation pass ends, OVERRUN when a completed record is
+discarded, DONE when processing releases its set once the last result beat
+has been taken (not when that beat enters the result buffer), and CLIP with
+the DONE of a run that saturated a result. The specification's
 Saturation status section defines which saturations count. The ID register
 is the same in both releases. You can tell them apart by writing 1 to
 IRQ_ENABLE bit 4 and reading it back.
+
+Each event sets its IRQ_STATUS bit a fixed number of clk cycles after its
+cause, counted from the clk edge that samples the cause to the edge after
+which the bit reads 1. The PASS figures hold for LAGS = 6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - cause
+     - clk cycles
+   * - RECORD, OVERRUN
+     - the record's last word on ``adc_data``
+     - 2
+   * - PASS
+     - the completed record's last word on ``adc_data``
+     - 534
+   * - PASS
+     - the CONTROL write with PROCESS, at the clk edge that executes it
+     - 526
+   * - DONE, CLIP
+     - the last result beat taken
+     - 2
 
 CONTROL.CORR_CLEAR and CONTROL.CORR_PRESET set a pending request that the
 next correlation pass takes before it starts (STATUS bits 4 and 5). If both
@@ -409,6 +441,8 @@ Outcomes where requests meet
    * - an access during the hclk reset
      - Not possible: ``htrans`` is IDLE while the bus is in reset.
        ``hreadyout`` is high and ``hresp`` OKAY.
+   * - a transfer is in progress when ``hresetn`` falls
+     - It may or may not be executed, and its response is lost.
    * - the first access after the hclk reset ends
      - The address phase is captured even while the synchronized reset is
        still asserted, the data phase waits with ``hreadyout`` low until the

@@ -16,7 +16,9 @@ Python model in ``model/`` follows it, and every number that the testbench
 checks is given here once.
 
 This edition describes release 1.1, which adds a saturation status to
-release 1.0 and changes nothing else. It is built as a functional ECO on the
+release 1.0 and mends the readable copy of the correlator sums, so that a pass
+that ends while the copy is frozen appears at the release even when the next
+pass has started by then. Nothing else changes. It is built as a functional ECO on the
 routed database of release 1.0. The model of release 1.1 is ``model/`` with
 the ECO's model patch applied.
 
@@ -221,9 +223,10 @@ Record sequence
 
 Averaging runs while CONTROL.RUN is 1. The sequencer counts valid words at the
 aligner's input register (stage 1). The first valid word after RUN is set, and
-each valid word after the last word of a record, starts a new record. The
-record number is the value of RECORD_COUNT when the record starts, and
-RECORD_COUNT rises by one at every record start. Record k after RUN was set
+each valid word after the last word of a record, starts a new record.
+RECORD_COUNT rises by one at every record start, and the record number is its
+value just before the record's start raises it, so the first record after the
+clk reset is number 0. Record k after RUN was set
 therefore begins at valid word k x 512 x P counted from the first word after
 RUN was set, and the trace controller can place every record boundary on the
 aligned stream.
@@ -239,7 +242,8 @@ When the last word of a record passes stage 1, the sequencer decides:
 
 Processing starts when the last write of the completed record has landed. It
 runs the correlation pass (event PASS at its end), the transform and the
-readout, and then releases the set (event DONE). After a clk reset the
+readout. It releases the set and raises DONE once the last result beat has
+been taken, not when that beat enters the result buffer. After a clk reset the
 averager uses set 0.
 
 Clearing RUN stops averaging at once. A record in progress is discarded and
@@ -249,7 +253,10 @@ The process command (CONTROL.PROCESS) runs the correlation pass, transform and
 readout on the set given by CONTROL.SET, as loaded through the data window,
 with the record settings (load them with the apply command first) and the
 current RECORD_COUNT in the headers. It is
-accepted only while RUN is 0 and processing is idle. The averager then takes
+accepted only while RUN is 0 and processing is idle, as they were before the
+CONTROL write. In one write, APPLY acts before PROCESS, so the command uses
+the settings that the write applies, and PROCESS takes the SET bit of the same
+write. The averager then takes
 the other set, so that a record started while the command runs never writes
 the set in processing. Words that arrive while RUN is 0 are forwarded by the
 aligner and never written into a set.
@@ -461,7 +468,9 @@ Clocks, resets and modes
 The only crossings are in the bus slave: a request toggle into clk and an
 acknowledge toggle back, each through a two-flop ``soria_sync``, with address,
 data and read data held stable while the toggles differ. ``irq`` is built in
-clk and reaches the hclk output through a ``soria_sync``.
+clk and reaches the hclk output through a ``soria_sync``. ``hclk`` may stop
+while no transfer is in progress. ``irq`` then changes only while ``hclk``
+runs.
 
 Each reset input passes through a ``soria_sync``, and every other register is
 reset synchronously, because no ASAP7 scan flop has an asynchronous reset.
@@ -469,20 +478,33 @@ Both clocks must run while their reset is low, for at least four cycles.
 Every clock gate is enabled while the clk reset is asserted, so that gated
 registers see the reset.
 
+The table counts the edges of each reset's own clock from edge 1, the first
+edge that samples the pin at its new level. A pin that changes close to an
+edge can be sampled one edge later.
+
 .. list-table::
    :header-rows: 1
 
    * - event
      - effect
-   * - ``rst_n`` low alone
-     - clears the aligner, averager, correlator, transform, tone unit,
-       sequencer and registers, and drops ``aln_valid`` and ``res_valid``.
-       The bus slave keeps working and answers every transfer with ERROR
-       until the clk reset has ended.
-   * - ``hresetn`` low alone
-     - clears the bus slave and both halves of its bridge. Sampling,
-       averaging and processing carry on, and ``irq`` keeps following the
-       interrupt state in clk.
+   * - ``rst_n`` falls
+     - The clk reset is asserted after edge 2. From then on the bus slave
+       keeps working and answers every transfer that reaches the clk half
+       with ERROR until the clk reset has ended. Edge 3 clears the aligner, averager, correlator, transform,
+       tone unit, sequencer and registers, and drops ``aln_valid`` and
+       ``res_valid``.
+   * - ``rst_n`` rises
+     - The clk reset ends after edge 2, and a request that reaches the clk
+       half then is executed from edge 3.
+   * - ``hresetn`` falls
+     - The hclk reset is asserted after edge 2 and clears the bus slave, with
+       ``hreadyout`` high and ``hresp`` OKAY from edge 3. The bridge's clk
+       half follows within two clk cycles. Sampling, averaging and processing
+       carry on, and ``irq`` keeps following the interrupt state in clk.
+   * - ``hresetn`` rises
+     - The hclk reset ends after edge 2. A transfer whose address phase the
+       slave took at edge 1 or 2 waits in its data phase until edge 3 and is
+       then executed.
 
 The bridge's toggles, its held request and its read data are reset only by
 ``hresetn``, synchronized in hclk and passed on to clk, so both halves always
