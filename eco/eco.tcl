@@ -461,17 +461,81 @@ if {$step eq "place"} {
         }
         return $best
     }
+    set groups {}
     dict for {name root} $clocks {
         set inst [$block findInst $name]
         if {![dict exists $roots $root]} {
             error "eco: no register of the release is clocked from $root"
         }
         set leaf [nearest $inst [dict get $roots $root]]
-        [$inst findITerm CLK] connect [[$leaf findITerm CLK] getNet]
+        dict lappend groups [[$leaf findITerm CLK] getNet] $inst
         [$inst findITerm SE] disconnect
         [$inst findITerm SE] connect [[$leaf findITerm SE] getNet]
         puts "eco: $name clocked beside [$leaf getName] from $root"
     }
+
+    # Give a large group of new registers a copy of its leaf buffer
+    # Hung on the leaves themselves, the kept registers of release 1.1 would add up to 35 sinks
+    # to a leaf of 31 and slow the release's registers on it. A group of more than eight
+    # therefore gets a buffer of the leaf's own type, fed from the leaf buffer's input net and
+    # placed at the group's centre, so that it sees about the leaf's insertion delay.
+    set leaf_share 8
+    set clock_buffers {}
+    dict for {leaf_net members} $groups {
+        if {[llength $members] <= $leaf_share} {
+            foreach inst $members {
+                [$inst findITerm CLK] connect $leaf_net
+            }
+            continue
+        }
+        set driver ""
+        foreach iterm [$leaf_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+            error "eco: the leaf [$leaf_net getName] has no buffer to copy"
+        }
+        set index [llength $clock_buffers]
+        set buffer [odb::dbInst_create $block [$driver getMaster] eco_clock_$index]
+        [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+        set net [odb::dbNet_create $block eco_clock_net_$index]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        set sum_x 0
+        set sum_y 0
+        foreach inst $members {
+            [$inst findITerm CLK] connect $net
+            lassign [$inst getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+        $buffer setPlacementStatus PLACED
+        lappend clock_buffers $buffer
+        puts "eco: eco_clock_$index, a copy of [$driver getName], clocks [llength $members] new registers"
+    }
+    connect_supplies
+
+    # Legalize the leaf copies alone
+    if {[llength $clock_buffers] > 0} {
+        set status {}
+        foreach inst [$block getInsts] {
+            if {$inst in $clock_buffers} continue
+            dict set status $inst [$inst getPlacementStatus]
+            $inst setPlacementStatus LOCKED
+        }
+        detailed_placement
+        dict for {inst placement} $status {
+            $inst setPlacementStatus $placement
+        }
+        check_placement -verbose
+    }
+    set names [lmap inst $clock_buffers {$inst getName}]
+    write_names $build_dir/eco_clock_buffers.txt $names
+    set edited [lsearch -all -inline -not -glob [read_names $build_dir/eco_added.txt] eco_clock_*]
+    write_names $build_dir/eco_added.txt [concat $edited $names]
 
     # Splice each new register into the nearest clk chain
     # The new register goes ahead of the nearest chain flop on its own clock root, whose scan
@@ -517,12 +581,47 @@ if {$step eq "route"} {
     }
 
     # Repair slew and capacitance on placement parasitics
-    # Setup and hold are judged on the extraction of the routed block, because the placement
-    # estimate reads the release's own paths up to 22 ps short that pass once extracted, and
-    # repair would then buffer them.
     estimate_parasitics -placement
     report_corners "placed"
     repair_design
+    connect_supplies
+
+    # Repair the new cones' setup and hold on placement parasitics
+    # The cones come from the resynthesized netlist unsized, and the sweep took the release's own
+    # sizing and hold buffers away with the old cones. Only the data pins of the new and rewired
+    # registers stay timed for this repair, because the placement estimate reads the release's
+    # own paths up to 22 ps short that pass once extracted, and repair would then buffer them.
+    # Their setup and hold are judged on the extraction of the routed block.
+    set repaired {}
+    foreach name [read_names $build_dir/eco_added.txt] {
+        set inst [$block findInst $name]
+        if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+            dict set repaired $name 1
+        }
+    }
+    set edits [open $::env(ECO_EDITS)]
+    while {[gets $edits line] >= 0} {
+        set fields [split $line \t]
+        if {[lindex $fields 0] eq "rewire"} {
+            dict set repaired [database_name [lindex $fields 1]] 1
+        }
+    }
+    close $edits
+    # One name at a time, since get_pins reads escaped brackets in a list of names as wildcards
+    set timed {}
+    foreach name [dict keys $repaired] {
+        set pin [get_pins $name/D]
+        dict set timed [get_full_name $pin] 1
+    }
+    set untimed [lmap pin [sta::endpoints] {expr {[dict exists $timed [get_full_name $pin]] ? [continue] : $pin}}]
+    set_false_path -to $untimed
+    puts "eco: [dict size $timed] data pins of new and rewired registers timed for the cone repair,\
+        [llength $untimed] other endpoints left out"
+    report_corners "new cones placed"
+    repair_timing -setup -setup_margin 10 -repair_tns 100 -sequence sizeup,vt_swap,swap
+    repair_timing -hold -hold_margin 5
+    report_corners "new cones repaired"
+    unset_path_exceptions -to $untimed
     connect_supplies
 
     # Legalize the cells that the repair added or resized

@@ -1,4 +1,4 @@
-"""Exceptions of the ECO's [frozen] table, from its edit step."""
+"""Exceptions of the ECO's [frozen] table, from its edit and place steps."""
 import argparse
 import re
 import sys
@@ -12,6 +12,7 @@ def entries(flow):
     # the database escapes the brackets of bus bits
     removed = Path(flow, "eco_removed.txt").read_text().replace("\\", "").split()
     registers = [line.split("\t")[0].replace("\\", "") for line in Path(flow, "eco_clocks.tsv").read_text().splitlines() if line]
+    buffers = Path(flow, "eco_clock_buffers.txt").read_text().split()
     if not removed or not registers:
         sys.exit("frozen_except: the edit step's lists are empty")
     flops = [name for name in removed if "$_" in name]
@@ -23,6 +24,8 @@ def entries(flow):
     text += "".join(f'    "{name}",\n' for name in gates)
     text += f"    # {len(registers)} new sinks of the clock tree\n"
     text += "".join(f'    "{name}",\n' for name in registers)
+    text += f"    # {len(buffers)} copies of leaf buffers for the new registers\n"
+    text += "".join(f'    "{name}",\n' for name in buffers)
     return text
 
 
@@ -43,7 +46,7 @@ def main():
         if old != new:
             sys.exit(f"frozen_except: FAIL, the except list of {args.config} is not the edit step's; "
                      f"run eco/frozen_except.py {args.config} --flow {args.flow}")
-        print(f"frozen_except: PASS, {new.count(chr(10)) - 4} names match the edit step's lists")
+        print(f"frozen_except: PASS, {new.count(chr(10)) - 5} names match the edit step's lists")
         return
     Path(args.config).write_text(config[:match.start(1)] + new + config[match.end(1):])
     print(f"frozen_except: {args.config} written")
