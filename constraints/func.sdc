@@ -69,9 +69,11 @@ set_output_delay {*}$hclk_arrival -max 1800 $bus_outputs
 set_output_delay {*}$hclk_arrival -min 0 $bus_outputs
 
 # scan
-# scan_en is held at 0 in functional use and changes only in test, where the shift mode times
-# it at 200 MHz. Holding it here keeps the functional repair on the functional paths; with it
-# free, 7,276 scan-enable pins took repair's effort and left the data paths 23 ps short.
+# scan_en is held at 0 in functional use and changes only in test. The shift constraints hold
+# it at 1, so neither mode times it, and scripts/check_scan_enable.tcl times its arrival at every
+# scan-enable and clock-gate enable pin at the 200 MHz shift clock instead. Holding it here keeps
+# the functional repair on the functional paths. With it free, 7,276 scan-enable pins took
+# repair's effort and left the data paths 23 ps short.
 set_case_analysis 0 $scan_enable
 set_input_delay {*}$clk_arrival -max 500 $scan_inputs
 set_input_delay {*}$clk_arrival -min 0 $scan_inputs

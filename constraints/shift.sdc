@@ -3,7 +3,8 @@
 
 # scan enable
 # Shift holds scan_en at 1, so every flop takes SI, every clock gate passes its clock and every
-# SRAM chip enable is low.
+# SRAM chip enable is low. No path from scan_en is timed here; the scan-enable check
+# (scripts/check_scan_enable.tcl) lifts this constant and times its arrival at the enable pins.
 set_case_analysis 1 [get_ports scan_en]
 
 # compute clock, shifting chains 0 to 7

@@ -114,7 +114,7 @@ ECO_CHECKS_BUILD   := $(ECO_ROOT)/build/eco/checks
 
 eco-checks:
 	$(MAKE) --no-print-directory checks DB=$(ECO_FLOW)/6_final.odb NETLIST=$(ECO_FLOW)/6_final.v \
-	    SLICES=$(ECO_RELEASE)/slices.tsv CHECKS_BUILD=$(ECO_CHECKS_BUILD) \
+	    SCAN_ENABLE_DB=$(ECO_FLOW)/6_final.odb SLICES=$(ECO_RELEASE)/slices.tsv CHECKS_BUILD=$(ECO_CHECKS_BUILD) \
 	    XCHECK_WORK=$(ECO_CHECKS_BUILD)/xreset XCHECK_RTL="$(ECO_RTL)"
 
 eco-views-check:

@@ -12,6 +12,9 @@ PYTHON         ?= $(or $(PYTHON_EXE),python3)
 CHECKS_SYNTH := $(CHECKS_ROOT)/build/flow/orfs/results/asap7/soria_mdr/base
 DB           ?= $(CHECKS_ROOT)/build/flow/6_place.odb
 SLICES       ?= $(dir $(DB))slices.tsv
+# The scan-enable check times the routed block on its own parasitics, so it reads the final
+# database and the SPEF beside it rather than DB.
+SCAN_ENABLE_DB ?= $(CHECKS_ROOT)/build/flow/6_final.odb
 ifeq ($(origin NETLIST),undefined)
 NETLIST      := $(firstword $(wildcard $(CHECKS_ROOT)/build/flow/1_synth.v $(CHECKS_SYNTH)/1_synth.v) $(CHECKS_SYNTH)/1_2_yosys.v)
 SCAN_NETLIST := $(CHECKS_BUILD)/scan/$(notdir $(basename $(DB))).v
@@ -35,9 +38,9 @@ define checks_run
 	grep -q '^$(1): PASS' $(CHECKS_BUILD)/$(1).log || { echo "$(1): FAIL, no PASS line in the log"; exit 1; }
 endef
 
-.PHONY: checks check-latency check-slices check-slvt check-scan check-xreset check-cells
+.PHONY: checks check-latency check-slices check-slvt check-scan check-xreset check-scan-enable check-cells
 
-checks: check-latency check-slices check-slvt check-scan check-xreset
+checks: check-latency check-slices check-slvt check-scan check-xreset check-scan-enable
 
 check-latency:
 	$(call checks_run,latency,$(call CHECKS_TCL,$(DB),check_latency))
@@ -54,6 +57,10 @@ check-scan: $(CHECKS_BUILD)/cells/asap7_cells.v $(SCAN_NETLIST)
 
 check-xreset: $(CHECKS_BUILD)/cells/asap7_cells.v
 	$(call checks_run,xreset,scripts/reset_xcheck.sh --cells $(CHECKS_BUILD)/cells/asap7_cells.v $(NETLIST))
+
+check-scan-enable:
+	$(call checks_run,scan_enable,OPENROAD=$(OPENROAD) CHECK_SCAN_ENABLE_WORK=$(CHECKS_BUILD)/scan_enable \
+	    $(call CHECKS_TCL,$(SCAN_ENABLE_DB),check_scan_enable))
 
 check-cells: $(CHECKS_BUILD)/cells/asap7_cells.v
 
@@ -201,9 +208,9 @@ endef
 
 export CHECKS_BYPASS_TCL CHECKS_MOVE_TCL CHECKS_SWAP_TCL CHECKS_SCAN_TCL
 
-.PHONY: check-demos demo-latency demo-slices demo-slvt demo-scan demo-xreset
+.PHONY: check-demos demo-latency demo-slices demo-slvt demo-scan demo-xreset check-scan-enable-demo
 
-check-demos: demo-latency demo-slices demo-slvt demo-scan demo-xreset
+check-demos: demo-latency demo-slices demo-slvt demo-scan demo-xreset check-scan-enable-demo
 
 demo-latency:
 	@mkdir -p $(CHECKS_DEMO)
@@ -246,3 +253,15 @@ demo-xreset:
 	$(call checks_expect_fail,xreset,xreset_valid,XCHECK_WORK=$(CHECKS_DEMO)/xreset \
 	    XCHECK_RTL="$$(cd $(CHECKS_ROOT) && $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' \
 	    | sed 's|rtl/|$(CHECKS_DEMO)/rtl/|g')" scripts/reset_xcheck.sh)
+
+# Open one scan flop's enable, then shorten the shift period to 1,500 ps
+check-scan-enable-demo:
+	$(call checks_expect_fail,scan_enable,scan_enable_pin,OPENROAD=$(OPENROAD) CHECK_SCAN_ENABLE_BREAK=pin \
+	    CHECK_SCAN_ENABLE_WORK=$(CHECKS_DEMO)/scan_enable_pin $(call CHECKS_TCL,$(SCAN_ENABLE_DB),check_scan_enable))
+	@grep -q '^scan_enable: untimed SDFH SE pin ' $(CHECKS_DEMO)/scan_enable_pin.log \
+	    && grep -q '^scan_enable: FAIL, 1 of [0-9]* SDFH SE pins untimed' $(CHECKS_DEMO)/scan_enable_pin.log \
+	    || { echo "demo: scan_enable_pin was not rejected for the open enable pin"; exit 1; }
+	$(call checks_expect_fail,scan_enable,scan_enable_period,OPENROAD=$(OPENROAD) CHECK_SCAN_ENABLE_PERIOD_PS=1500 \
+	    CHECK_SCAN_ENABLE_WORK=$(CHECKS_DEMO)/scan_enable_period $(call CHECKS_TCL,$(SCAN_ENABLE_DB),check_scan_enable))
+	@grep -q '^scan_enable: FAIL,.*worst setup slack -' $(CHECKS_DEMO)/scan_enable_period.log \
+	    || { echo "demo: scan_enable_period was not rejected for its setup slack"; exit 1; }
