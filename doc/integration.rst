@@ -415,6 +415,17 @@ your functional timing, as the functional SDC does. In the Liberty views it
 is left free and has a setup time of 2,068 ps to ``clk`` at SS in run r12,
 because it reaches every flop and clock gate.
 
+Both SDCs hold ``scan_en`` constant, so neither times its tree. The project's
+scan-enable check (``make check-scan-enable``) times it in the shift mode with
+the constant lifted and 2,000 ps outside the macro on both clocks. On release
+1.0's final database (rebuilt in run r19) ``scan_en`` reaches all 7,276
+scan-enable pins, the three clock-gate enables and the ten SRAM chip enables
+within 2,430 ps of the pin at SS, which passes setup by 455.2 ps at 200 MHz.
+Hold is reported but not judged, because the shift SDC gives ``scan_en`` no
+minimum delay against ``hclk``. Changed 0 ps after an ``hclk`` edge, it
+misses hold at FF by 9.3 ps at three bus-slave flops, so change ``scan_en``
+at least 10 ps after the ``hclk`` edge.
+
 Port timing
 -----------
 
@@ -514,10 +525,13 @@ estimates until the real SRAM views are in.
 Release 1.1
 -----------
 
-Release 1.1 adds one interrupt source and changes no port, pin, macro or
-clock. It is not signed off yet (the README gives its status), so these are
-the changes that you will see once it is, with the figures of runs r13,
-r15 and r16, which placed and spliced the new cells as a passing run will.
+Release 1.1 adds one interrupt source, mends the copy of the correlator
+sums, and changes no port, pin, macro or clock. It is not signed off yet (the
+README gives its status), so these are the changes that you will see once it
+is. The figures below are of run r16, the earlier candidate with the CLIP
+change alone. The copy mend adds 218 flops to the chains and removes one, and
+its ECO (run r19) has not been routed, so its chain lengths and port margins
+are not known yet.
 
 * ``irq`` gains a fifth source. IRQ_STATUS bit 4 (CLIP) with IRQ_ENABLE bit 4
   joins the OR of the enabled status bits, in the same register ``irq`` that

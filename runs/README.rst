@@ -198,3 +198,13 @@ says otherwise. A dash means that the figure does not exist at that stage.
      - 0 router markers, DRC deck passes
      - 31,418 die, 58.3% (release), 58.6% (ECO) utilization
      - `r18 <r18_release_1_1_candidate.rst>`_
+   * - r19
+     - 568c8ba to 5c64eac
+     - release 1.0 rebuilt to its final database on a new machine (finish step at r12's slacks); the ECO with the copy mend edited, placed and repaired, then stopped in the detailed route at 1,057 violations in the congested west region of the new cells; no sign-off
+     - +0.8 (release); ECO -45.8 to +14.1 on the new cones, placement parasitics
+     - 0 (release)
+     - +5.1 (release)
+     - -
+     - 1,057 router markers (ECO)
+     - 31,418 die; 2,845 ECO cells placed, 1,169 of them in 20 x 30 um
+     - `r19 <r19_eco_copy.rst>`_
