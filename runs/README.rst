@@ -200,7 +200,7 @@ says otherwise. A dash means that the figure does not exist at that stage.
      - `r18 <r18_release_1_1_candidate.rst>`_
    * - r19
      - 568c8ba to 5c64eac
-     - release 1.0 rebuilt to its final database on a new machine (finish step at r12's slacks); the ECO with the copy mend edited, placed and repaired, then stopped in the detailed route at 1,057 violations in the congested west region of the new cells; no sign-off
+     - release 1.0 rebuilt to its final database on a new machine (finish step at r12's slacks); the ECO with the copy mend edited, placed and repaired, then stopped in the detailed route at 1,057 violations (the retry round came back to 1,057) in the congested west region of the new cells; no sign-off
      - +0.8 (release); ECO -45.8 to +14.1 on the new cones, placement parasitics
      - 0 (release)
      - +5.1 (release)

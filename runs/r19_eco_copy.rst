@@ -121,10 +121,16 @@ cells), and the retry routed again from the start:
 The 1,057 markers are 461 end-of-line keep-out, 268 shorts, 116 metal
 spacing, 105 end-of-line spacing and 53 cut spacing, on M2 (520), M3 (237)
 and M4 (185). 70% of them lie in x 20 to 40 um, y 40 to 70 um, where 1,169 of
-the 2,845 new cells were placed. The route's round that takes up the nets in
-violation was running (4,683 markers in its first iteration) when the run
-was stopped at the end of the session, so there is no routed database, no
-extraction and no sign-off of the ECO, and none of its goals was judged.
+the 2,845 new cells were placed. The route's round that takes up the 703
+nets in violation came back to the same count:
+
+.. code-block:: text
+
+   4683 1687 1526 1183 1136 1067 1058 1057 1057 ... 1057
+
+The run was stopped there, as not converging, so there is no routed
+database, no extraction and no sign-off of the ECO, and none of its goals
+was judged.
 
 Cause and next change
 ---------------------
