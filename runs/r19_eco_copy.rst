@@ -151,6 +151,15 @@ correlator:
 .. image:: r19_eco_place_units_small.png
    :width: 520
 
+Two trials of the place step on the edited database, judged at placement
+only, with a scratch copy of ``eco/eco.tcl`` (not committed): OpenROAD's
+incremental global placement of the new cells alone, the start cells FIRM,
+skips them when they are placed at their seeds (GPL-0156, all instances
+placed), and with them unplaced it scatters them over the die, up to 183 um
+from their seeds, leaving 121 in the window, at target densities 0.70 and
+0.85 alike. Neither is a fix: the next one must keep the cells near their
+seeds and only cap the density there.
+
 Not run
 -------
 
