@@ -400,7 +400,125 @@ if {$step eq "place"} {
         if {![dict exists $location $inst]} {
             error "eco: [$inst getName] connects to no placed cell"
         }
-        lassign [dict get $location $inst] x y
+    }
+
+    # Spread the seeds under a density cap
+    # Seeded at their neighbours' mean and legalized into the nearest free sites, 1,169 new cells
+    # (the kept and copy muxes of the correlator sums) filled a 20 x 30 um region to 90-97% and
+    # its detailed route stopped at 1,057 violations (run r19). The release's own placement lies
+    # at 46% on average and at most 85% in a 5 um bin. So each new cell takes the bin of its seed
+    # while the bin's cells stay under the cap, and otherwise the nearest bin that has room, at
+    # the point of that bin nearest its seed. The seeds of the new cells are then taken again
+    # from their neighbours' spread locations, and the cells spread again, twice. With a cap of
+    # 0.70 the legalized bins reached 87% where the new cells crowd; with 0.60, 80%, at most
+    # 24 um from the seeds (placement trials of run r20).
+    set spread_cap 0.60
+    set bin [expr {5 * [$block getDefUnits]}]
+    set core [$block getCoreArea]
+    set core_x [$core xMin]
+    set core_y [$core yMin]
+    set bins_x [expr {([$core xMax] - $core_x + $bin - 1) / $bin}]
+    set bins_y [expr {([$core yMax] - $core_y + $bin - 1) / $bin}]
+    # The site area of each bin, from the rows, and the area that start cells take in it
+    set base_room {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        for {set i [expr {max(0, ([$box xMin] - $core_x) / $bin)}]} {$i < $bins_x && $core_x + $i * $bin < [$box xMax]} {incr i} {
+            set x0 [expr {max([$box xMin], $core_x + $i * $bin)}]
+            set x1 [expr {min([$box xMax], $core_x + ($i + 1) * $bin)}]
+            set j [expr {([$box yMin] - $core_y) / $bin}]
+            dict incr base_room $i,$j [expr {int($spread_cap * ($x1 - $x0) * [$box dy] / double($bin))}]
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[dict exists $is_added $inst] || [$inst getPlacementStatus] eq "NONE"} continue
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
+        set box [$inst getBBox]
+        set key [expr {([$box xMin] - $core_x) / $bin}],[expr {([$box yMin] - $core_y) / $bin}]
+        dict incr base_room $key [expr {-[$box getDX] * [$box getDY] / $bin}]
+    }
+    proc spread_cells {cells seeds room_name} {
+        upvar $room_name room
+        upvar bin bin core_x core_x core_y core_y bins_x bins_x bins_y bins_y
+        set placed {}
+        foreach inst $cells {
+            lassign [dict get $seeds $inst] x y
+            set master [$inst getMaster]
+            set need [expr {[$master getWidth] * [$master getHeight] / $bin}]
+            set i0 [expr {min($bins_x - 1, max(0, ($x - $core_x) / $bin))}]
+            set j0 [expr {min($bins_y - 1, max(0, ($y - $core_y) / $bin))}]
+            set best ""
+            for {set ring 0} {$ring < max($bins_x, $bins_y) && $best eq ""} {incr ring} {
+                set best_distance 0
+                for {set i [expr {$i0 - $ring}]} {$i <= $i0 + $ring} {incr i} {
+                    for {set j [expr {$j0 - $ring}]} {$j <= $j0 + $ring} {incr j} {
+                        if {max(abs($i - $i0), abs($j - $j0)) != $ring || $i < 0 || $j < 0 || $i >= $bins_x || $j >= $bins_y} continue
+                        if {![dict exists $room $i,$j] || [dict get $room $i,$j] < $need} continue
+                        set bin_x [expr {min(max($x, $core_x + $i * $bin), $core_x + ($i + 1) * $bin - [$master getWidth])}]
+                        set bin_y [expr {min(max($y, $core_y + $j * $bin), $core_y + ($j + 1) * $bin - [$master getHeight])}]
+                        set distance [expr {abs($bin_x - $x) + abs($bin_y - $y)}]
+                        if {$best eq "" || $distance < $best_distance} {
+                            set best [list $i,$j $bin_x $bin_y]
+                            set best_distance $distance
+                        }
+                    }
+                }
+            }
+            if {$best eq ""} {
+                error "eco: no bin has room for [$inst getName]"
+            }
+            lassign $best key bin_x bin_y
+            dict incr room $key [expr {-$need}]
+            dict set placed $inst [list $bin_x $bin_y]
+        }
+        return $placed
+    }
+    set spread $location
+    for {set round 0} {$round < 3} {incr round} {
+        if {$round > 0} {
+            foreach inst $added {
+                if {$inst in $seeded} continue
+                set sum_x 0
+                set sum_y 0
+                set count 0
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+                    if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] in {CLK SE SI}} continue
+                    foreach other [$net getITerms] {
+                        set neighbour [$other getInst]
+                        if {$neighbour eq $inst} continue
+                        if {[dict exists $is_added $neighbour]} {
+                            lassign [dict get $spread $neighbour] x y
+                        } else {
+                            lassign [$neighbour getLocation] x y
+                        }
+                        incr sum_x $x
+                        incr sum_y $y
+                        incr count
+                    }
+                }
+                if {$count > 0} {
+                    dict set location $inst [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+                }
+            }
+        }
+        set room $base_room
+        set spread [spread_cells $added $location room]
+        set dbu [$block getDefUnits]
+        set farthest 0.0
+        foreach inst $added {
+            lassign [dict get $location $inst] x y
+            lassign [dict get $spread $inst] new_x new_y
+            set farthest [expr {max($farthest, (abs($new_x - $x) + abs($new_y - $y)) / double($dbu))}]
+        }
+        puts [format "eco: spreading round %d under a density of %.2f, the farthest %.1f um from its seed" \
+            [expr {$round + 1}] $spread_cap $farthest]
+    }
+    foreach inst $added {
+        lassign [dict get $spread $inst] x y
+        dict set location $inst [list $x $y]
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
     }
@@ -557,10 +675,11 @@ if {$step eq "place"} {
     exit
 }
 
-# Repair the new cells and route the changed nets
+# Repair the new cells and route
 # Every start cell is held by its do-not-touch flag, so the repair sizes and buffers new cells
-# alone, and the legalizer moves only those. The global router then starts from the release's guides, and
-# a net is routed again only when it reaches a new cell or lost a pin to a removed gate.
+# alone, and the legalizer moves only those. The global router starts from the release's guides
+# and routes again only the nets that reach a new cell or lost a pin to a removed gate. The
+# detailed router then routes every signal net outside the clock tree.
 if {$step eq "route"} {
     load_stage $build_dir/14_eco_place.odb
     set block [ord::get_db_block]
@@ -575,7 +694,6 @@ if {$step eq "route"} {
         }
     }
     set start_names [lmap inst $start_cells {$inst getName}]
-    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
     foreach inst $start_cells {
         $inst setDoNotTouch 1
     }
@@ -660,49 +778,10 @@ if {$step eq "route"} {
             dict set touched $name $net
         }
     }
-    set connected [dict size $touched]
+    write_names $build_dir/eco_global.txt [dict keys $touched]
+    puts "eco: [dict size $touched] nets to route again globally: they connect to new cells or lost a pin"
 
-    # Route again the release's nets that cross the new cells low
-    # The new cells stand where the release's fillers stood, under the release's M1 and M2 wires.
-    # Left in place, those wires kept the new pins' access blocked: run r15's detailed route ended
-    # with 570 violations, 480 of them on M2 and 462 between a new net and a release net, and 163
-    # of the 219 release nets in them have an M1 or M2 guide over a new cell. Every release net
-    # with such a guide is routed again, so that the global route can move it.
-    set new_rows {}
-    foreach inst [$block getInsts] {
-        if {[dict exists $start_set [$inst getName]]} continue
-        set box [$inst getBBox]
-        for {set row [expr {[$box yMin] / $row_height}]} {$row <= ([$box yMax] - 1) / $row_height} {incr row} {
-            dict lappend new_rows $row [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-    }
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} continue
-        set over 0
-        foreach guide [$net getGuides] {
-            if {[[$guide getLayer] getName] ni {M1 M2}} continue
-            set box [$guide getBox]
-            for {set row [expr {[$box yMin] / $row_height}]} {$row <= [$box yMax] / $row_height && !$over} {incr row} {
-                if {![dict exists $new_rows $row]} continue
-                foreach cell [dict get $new_rows $row] {
-                    lassign $cell x0 y0 x1 y1
-                    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-                        set over 1
-                        break
-                    }
-                }
-            }
-            if {$over} break
-        }
-        if {$over} {
-            dict set touched [$net getName] $net
-        }
-    }
-    write_names $build_dir/eco_rerouted.txt [dict keys $touched]
-    puts "eco: [dict size $touched] nets to route again: $connected connect to new cells or lost a pin,\
-        [expr {[dict size $touched] - $connected}] cross new cells on M1 or M2"
-
-    # Route them
+    # Route them globally
     set_global_routing_layer_adjustment M2 0.50
     set_global_routing_layer_adjustment M3 0.35
     set_global_routing_layer_adjustment M4-M7 0.15
@@ -745,6 +824,24 @@ if {$step eq "route"} {
     if {$unguided > 0} {
         error "eco: $unguided nets to route have no guide"
     }
+
+    # Take up the wires of every signal net outside the clock tree
+    # Routed in detail around the new cells with the release's wires kept, 12,536 nets ended at
+    # 673 violations that 15 more iterations left unchanged, 282 of them over 5 um from any new
+    # cell (run r20). The release's routed wires and the new cells' pins leave the router no way
+    # through, and a retry on the nets in violation came back to the same count in run r19.
+    # Every signal net outside the clock tree is therefore routed again in detail from its guide,
+    # as in the release's own route, which ended clean. The clock tree keeps its wires, except on
+    # the nets that reach new registers.
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        if {[$net getSigType] eq "CLOCK" && ![dict exists $touched [$net getName]]} continue
+        odb::dbWire_destroy [$net getWire]
+        dict set touched [$net getName] $net
+    }
+    write_names $build_dir/eco_rerouted.txt [dict keys $touched]
+    puts "eco: [dict size $touched] nets to route in detail"
+
     # Route in detail, again after a pin without an access point
     # The router can stop with DRT-1231 on a pin whose net it did not route (run r14: the scan
     # enable pin of a start flop, on a leaf net that gained new pins). The nets of such pins lose
