@@ -39,6 +39,7 @@ proc port_margins {} {
 if {$::env(PATHS_STEP) eq "release"} {
     load_stage $::env(PATHS_RELEASE).odb
     read_spef $::env(PATHS_RELEASE).spef
+    read_sdc $project_dir/constraints/func.sdc
     set output [open $::env(PATHS_OUT).release w]
     # The path ends are read before the next search, which frees them.
     set pins [lmap path [find_timing_paths -path_delay $check -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] {
@@ -61,6 +62,10 @@ if {$::env(PATHS_STEP) eq "release"} {
 # ECO: the same endpoints, then the new registers
 load_stage $::env(PATHS_ECO).odb
 read_spef $::env(PATHS_ECO).spef
+# Read the SDC again once the wires are known, because its port delays refer to the register at
+# the mean clock arrival. Read before the parasitics only, run r20's port margins differed from
+# the sign-off's by up to 16 ps (scan_in[6] hold at FF, -2.2 against +13.8 ps).
+read_sdc $project_dir/constraints/func.sdc
 set release {}
 foreach line [split [string trim [read [open $::env(PATHS_OUT).release]]] \n] {
     lassign [split $line \t] pin slack
