@@ -133,7 +133,6 @@ eco-signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory eco-frozen-check || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j 8 || status=1; \
-	$(MAKE) --no-print-directory eco-rtl-standin || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	$(MAKE) --no-print-directory eco-bench-witness || status=1; \
 	$(MAKE) --no-print-directory eco-views-check || status=1; \
@@ -162,13 +161,14 @@ eco-paths:
 	done
 
 # Stand-in for the signoff command's rtl check on the ECO database
-# The command's rtl check fails on the ECO's final database with 138 registers that the ECO does
-# not touch, and passes on the same ECO made on the post-CTS database, whose netlist the own
-# comparison below finds equal to the final one in every next state (README, "Release 1.1").
-# Until that is settled, two steps stand in for it: the command's rtl check alone on the
-# resynthesized netlist's database (files.odb by -D final=), and the own comparison of the final
-# netlist with that resynthesized netlist, register by register. eco-compare-mutant is the
-# comparison's failing run: one gate of the final netlist changed must be reported.
+# On the final database of the previous patch (runs r16 to r18) the command's rtl check failed on
+# 138 registers that the ECO does not touch, and passed on the same ECO made on the post-CTS
+# database, whose netlist the own comparison below found equal to the final one in every next
+# state. On run r20's final database the check passes, so these steps are no longer part of
+# eco-signoff. They stay for a database on which the check fails again: the command's rtl check
+# alone on the resynthesized netlist's database (files.odb by -D final=), and the own comparison
+# of the final netlist with that resynthesized netlist, register by register. eco-compare-mutant
+# is the comparison's failing run: one gate of the final netlist changed must be reported.
 ECO_COMPARE      := $(ECO_ROOT)/build/eco/compare
 ECO_COMPARE_LIBS  = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(ECO_LIBERTY)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)))
 ECO_COMPARE_RUN   = $(PYTHON) $(ECO_ROOT)/eco/compare_netlists.py --gold $(ECO_SYNTH)/1_2_yosys.v \
@@ -184,7 +184,7 @@ eco-rtl-standin:
 	exit $$status
 
 eco-rtl-synth:
-	@echo "eco-rtl-synth: the rtl check alone on the resynthesized netlist; its pending row stands for the final database and matches nothing here, so rtl_synth_result.py judges the check's own items"
+	@echo "eco-rtl-synth: the rtl check alone on the resynthesized netlist; rtl_synth_result.py judges the check's own items"
 	-signoff run $(ECO_SIGNOFF_CONFIG) --only rtl -j 4 -D final=$(ECO_SYNTH_DB) --out build/signoff/soria_mdr_clip_rtl_synth
 	$(PYTHON) $(ECO_ROOT)/eco/rtl_synth_result.py build/signoff/soria_mdr_clip_rtl_synth/report.json
 

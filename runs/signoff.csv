@@ -18,16 +18,16 @@ soria_mdr,wire_length_um,564308
 soria_mdr_clip,bench_aligned_latency,7
 soria_mdr_clip,bench_overruns,0
 soria_mdr_clip,bench_set_cycles,7853
-soria_mdr_clip,cell_area_um2,11154.9
+soria_mdr_clip,cell_area_um2,11305.3
 soria_mdr_clip,core_area_um2,30636
 soria_mdr_clip,die_area_um2,31418.3
 soria_mdr_clip,excepted_endpoints,352
 soria_mdr_clip,exceptions,14
-soria_mdr_clip,hold_slack_ns,0.005443
+soria_mdr_clip,hold_slack_ns,0.002201
 soria_mdr_clip,max_delays_ns,1
 soria_mdr_clip,period_ns,1
-soria_mdr_clip,power_mw,70.618
-soria_mdr_clip,setup_slack_ns,0.000866
-soria_mdr_clip,synth_cells,77392
-soria_mdr_clip,timed_endpoints,30900
-soria_mdr_clip,wire_length_um,573848
+soria_mdr_clip,power_mw,71.0569
+soria_mdr_clip,setup_slack_ns,0.00084
+soria_mdr_clip,synth_cells,78245
+soria_mdr_clip,timed_endpoints,31768
+soria_mdr_clip,wire_length_um,601320
