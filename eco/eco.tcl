@@ -367,32 +367,41 @@ if {$step eq "place"} {
     }
     close $file
     set seeded [dict keys $location]
+    # Mean location of the cells that a new cell connects to, leaving out clock and scan pins
+    # and new cells that have no location yet
+    proc neighbour_mean {inst is_added locations} {
+        set sum_x 0
+        set sum_y 0
+        set count 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+            if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] in {CLK SE SI}} continue
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {$neighbour eq $inst} continue
+                if {[dict exists $is_added $neighbour]} {
+                    if {![dict exists $locations $neighbour]} continue
+                    lassign [dict get $locations $neighbour] x y
+                } else {
+                    lassign [$neighbour getLocation] x y
+                }
+                incr sum_x $x
+                incr sum_y $y
+                incr count
+            }
+        }
+        if {$count == 0} {
+            return ""
+        }
+        return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
     for {set round 0} {$round < 8} {incr round} {
         foreach inst $added {
             if {$inst in $seeded} continue
-            set sum_x 0
-            set sum_y 0
-            set count 0
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
-                if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] in {CLK SE SI}} continue
-                foreach other [$net getITerms] {
-                    set neighbour [$other getInst]
-                    if {$neighbour eq $inst} continue
-                    if {[dict exists $is_added $neighbour]} {
-                        if {![dict exists $location $neighbour]} continue
-                        lassign [dict get $location $neighbour] x y
-                    } else {
-                        lassign [$neighbour getLocation] x y
-                    }
-                    incr sum_x $x
-                    incr sum_y $y
-                    incr count
-                }
-            }
-            if {$count > 0} {
-                dict set location $inst [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+            set point [neighbour_mean $inst $is_added $location]
+            if {$point ne ""} {
+                dict set location $inst $point
             }
         }
     }
@@ -479,28 +488,9 @@ if {$step eq "place"} {
         if {$round > 0} {
             foreach inst $added {
                 if {$inst in $seeded} continue
-                set sum_x 0
-                set sum_y 0
-                set count 0
-                foreach iterm [$inst getITerms] {
-                    set net [$iterm getNet]
-                    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
-                    if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] in {CLK SE SI}} continue
-                    foreach other [$net getITerms] {
-                        set neighbour [$other getInst]
-                        if {$neighbour eq $inst} continue
-                        if {[dict exists $is_added $neighbour]} {
-                            lassign [dict get $spread $neighbour] x y
-                        } else {
-                            lassign [$neighbour getLocation] x y
-                        }
-                        incr sum_x $x
-                        incr sum_y $y
-                        incr count
-                    }
-                }
-                if {$count > 0} {
-                    dict set location $inst [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+                set point [neighbour_mean $inst $is_added $spread]
+                if {$point ne ""} {
+                    dict set location $inst $point
                 }
             }
         }
