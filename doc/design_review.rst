@@ -377,11 +377,10 @@ Plan of release 1.1
 
 Release 1.1 adds the saturation status CLIP as a functional ECO on the routed
 database of release 1.0. The rows below are the cases found in its plan, each
-with the fix that the plan now takes. Release 1.1 is not signed off yet: run
-r13, whose new nets were left unrouted, and run r14, which stopped in the
-detailed route, are the ECO's runs so far (runs/r13_eco.rst,
-runs/r14_eco_route.rst), and the last column names the check that covers each
-row and what those runs showed.
+with the fix that the plan now takes. The last column names the check that
+covers each row and what the ECO's runs showed. Run r20's ECO database, with
+the copy mend as well, passes the sign-off of its own configuration
+(runs/r20_eco_spread.rst).
 
 .. list-table::
    :header-rows: 1
@@ -475,7 +474,10 @@ row and what those runs showed.
        r13 (pins, pin order, outline, placement, clock tree). The free sites
        lie under the release's M1 and M2 wires: in r15 the detailed route
        ended with 570 violations, 462 of them between a new net and a
-       release net, so the route step now also routes again every release
-       net with an M1 or M2 guide over a new cell and stops on any violation
-       left. In r16 the route ended with 0 violations and the sign-off's
-       routing, LVS and DRC checks passed.
+       release net. Routing again every release net with an M1 or M2 guide
+       over a new cell cleared them for the CLIP change alone (r16), but
+       with the copy mend's 2,837 cells that route stuck at 673 violations
+       (r20). The route step now routes every signal net outside the clock
+       tree again in detail and stops on any violation left. In r20 the
+       route ended with 0 violations and the sign-off's routing, LVS and DRC
+       checks passed.

@@ -526,60 +526,68 @@ Release 1.1
 -----------
 
 Release 1.1 adds one interrupt source, mends the copy of the correlator
-sums, and changes no port, pin, macro or clock. It is not signed off yet (the
-README gives its status), so these are the changes that you will see once it
-is. The figures below are of run r16, the earlier candidate with the CLIP
-change alone. The copy mend adds 218 flops to the chains and removes one, and
-its ECO (run r19) has not been routed, so its chain lengths and port margins
-are not known yet.
+sums, and changes no port, pin, macro or clock. It is made as an ECO on
+release 1.0's database, and its ECO database of run r20 is signed off on its
+own configuration (the README gives the status of the release). The figures
+below are of run r20.
 
 * ``irq`` gains a fifth source. IRQ_STATUS bit 4 (CLIP) with IRQ_ENABLE bit 4
   joins the OR of the enabled status bits, in the same register ``irq`` that
   reaches the hclk pin through its synchronizer. A firmware that leaves
   IRQ_ENABLE bit 4 at 0, its reset value, sees the interrupt behave as in
   release 1.0.
-* Nine flops are added and spliced into the clk chains, each ahead of the
-  nearest chain flop on its own clock root, so chain lengths and the inversion
-  at ``scan_out`` change for chains 2, 3, 4 and 6:
+* 227 flops are added and one is removed. Each new flop is spliced into the
+  clk chain of its own clock root, ahead of the nearest chain flop, and the
+  chain closes over the removed one, so chain lengths and the inversion at
+  ``scan_out`` change:
 
 .. list-table::
    :header-rows: 1
 
    * - chain
      - clock
-     - flops, runs r13, r15 and r16
+     - flops, run r20
      - ``scan_out`` after the chain's length in shifts
-   * - 0, 1, 5
+   * - 0, 1
      - ``clk``
-     - 898 each
+     - 940 and 1,038
      - ``scan_in`` as shifted in
-   * - 2, 6
+   * - 2
      - ``clk``
-     - 900 each
-     - ``scan_in`` as shifted in
-   * - 3
+     - 935
+     - ``scan_in`` inverted
+   * - 3, 5, 6
      - ``clk``
-     - 899
+     - 899 each
      - ``scan_in`` inverted
    * - 4
      - ``clk``
-     - 901
-     - ``scan_in`` inverted
+     - 900
+     - ``scan_in`` as shifted in
    * - 7
      - ``clk``
-     - 897
-     - ``scan_in`` inverted
+     - 898
+     - ``scan_in`` as shifted in
    * - 8
      - ``hclk``
      - 94
      - ``scan_in`` as shifted in
 
-* Port margins move by a few picoseconds. On run r16's ECO database,
-  ``make eco-paths`` timed every data port on both databases: setup margins
-  at SS moved by -3.7 to +0.8 ps (the largest loss on ``aln_data[52]``,
-  426.2 to 422.5 ps) and hold margins at FF by -0.6 to +1.8 ps
-  (``aln_data[6]``, 25.9 to 25.3 ps). Release 1.1 is not signed off, so
-  these figures are not yet those of a release.
+* Hold at FF passes by 2.2 ps, against 5.1 ps in release 1.0. The worst
+  path runs from a new register (``u_registers.kept_sums[36]``) to the scan
+  input of the next flop on its chain. If you time the macro flat at the
+  top, check these scan-input paths first.
+* The scan-enable check on the ECO database finds ``scan_en`` at all 7,502
+  scan-enable pins, the three clock-gate enables and the ten SRAM chip
+  enables within 2,428 ps of the pin at SS, which passes setup by 455.9 ps
+  at 200 MHz. Changed 0 ps after an ``hclk`` edge, it misses hold at FF by
+  9.2 ps at the bus-slave flops, as in release 1.0.
+* Port margins move by up to 21 ps, because the ECO routes the signal nets
+  again. ``make eco-paths`` timed every data port on both databases of run
+  r20: setup margins at SS moved by -21.4 to +17.0 ps (the largest loss on
+  ``haddr[4]``, 1,946.5 to 1,925.1 ps) and hold margins at FF by -6.2 to
+  +8.9 ps (``res_data[44]``, 80.0 to 73.8 ps). The smallest hold margins at
+  a port are those of ``scan_in[6]`` (13.8 ps) and ``res_ready`` (16.3 ps).
 
 What the views leave out
 ------------------------

@@ -208,3 +208,13 @@ says otherwise. A dash means that the figure does not exist at that stage.
      - 1,057 router markers (ECO)
      - 31,418 die; 2,845 ECO cells placed, 1,169 of them in 20 x 30 um
      - `r19 <r19_eco_copy.rst>`_
+   * - r20
+     - 7a7d600
+     - release 1.1's ECO with the copy mend: new cells spread under a density cap; the route keeping the release's wires stuck at 673 violations and was stopped; every signal net outside the clock tree routed again in detail: 0 violations; SIGNOFF PASS on the ECO's configuration (29 passed, rtl among them), own checks, witness and read-back
+     - +0.8 (ECO)
+     - 0
+     - +2.2 (ECO, FF)
+     - -
+     - 0 router markers, DRC deck passes
+     - 31,418 die; 2,857 cells added, 600 removed
+     - `r20 <r20_eco_spread.rst>`_
