@@ -189,10 +189,19 @@ moved by -21.4 to +17.0 ps (``haddr[4]``, 1,946.5 to 1,925.1 ps) and hold
 margins at FF by -6.2 to +8.9 ps (``res_data[44]``, 80.0 to 73.8 ps), since
 the signal nets were routed again.
 
-What was not run
-----------------
+Release 1.0 and what was not run
+--------------------------------
 
-Release 1.0's signoff command was not run on the database rebuilt in r19,
+Release 1.0's signoff command ran on the database rebuilt in r19
+(``signoff run signoff/soria_mdr.toml -j 6``, 05:50 to 06:25) and passed,
+with every recorded figure equal to r12's:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS soria_mdr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.0's own checks and view read-back were not run on that database,
 and r20 is not one ``make signoff`` from a fresh clone. The hold margin of
 2.2 ps at FF is a pass with less room than release 1.0's 5.1 ps.
 
