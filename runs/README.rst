@@ -210,7 +210,7 @@ says otherwise. A dash means that the figure does not exist at that stage.
      - `r19 <r19_eco_copy.rst>`_
    * - r20
      - 7a7d600
-     - release 1.1's ECO with the copy mend: new cells spread under a density cap; the route keeping the release's wires stuck at 673 violations and was stopped; every signal net outside the clock tree routed again in detail: 0 violations; SIGNOFF PASS on the ECO's configuration (29 passed, rtl among them), own checks, witness and read-back
+     - release 1.1's ECO with the copy mend: new cells spread under a density cap; the route keeping the release's wires stuck at 673 violations and was stopped; every signal net outside the clock tree routed again in detail: 0 violations; SIGNOFF PASS on the ECO's configuration (29 passed, rtl among them; --release passed), own checks, witness and read-back; release 1.0's sign-off of r19's rebuild: SIGNOFF PASS with r12's figures
      - +0.8 (ECO)
      - 0
      - +2.2 (ECO, FF)
