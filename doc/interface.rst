@@ -320,9 +320,15 @@ Saturation status section defines which saturations count. The ID register
 is the same in both releases. You can tell them apart by writing 1 to
 IRQ_ENABLE bit 4 and reading it back.
 
-Each event sets its IRQ_STATUS bit a fixed number of clk cycles after its
-cause, counted from the clk edge that samples the cause to the edge after
-which the bit reads 1. The PASS figures hold for LAGS = 6.
+Each event sets its IRQ_STATUS bit the number of clk cycles in the table
+after its cause, counted from the clk edge that samples the cause to the edge
+after which the bit reads 1. The PASS figures grow with LAGS, because the
+correlator reads ceil(LAGS/2) test pairs into its window before its first
+reference read; the table gives them for every accepted LAGS. After a record's
+last word, PASS comes one cycle later when that word waits a cycle in the
+averager's one-entry buffer (the specification's Memories section). The
+free-running bank parity decides whether it waits, so firmware cannot tell in
+advance which of the two figures a record takes.
 
 .. list-table::
    :header-rows: 1
@@ -335,10 +341,14 @@ which the bit reads 1. The PASS figures hold for LAGS = 6.
      - 2
    * - PASS
      - the completed record's last word on ``adc_data``
-     - 534
+     - 530 + ceil(LAGS/2), or 531 + ceil(LAGS/2) when the last word waits a
+       cycle in the averager's one-entry buffer: 533 or 534 at LAGS = 6, 534
+       or 535 at LAGS = 7 and 8, 535 or 536 at LAGS = 9 and 10, 536 or 537 at
+       LAGS = 11 and 12
    * - PASS
      - the CONTROL write with PROCESS, at the clk edge that executes it
-     - 526
+     - 523 + ceil(LAGS/2): 526 at LAGS = 6, 527 at LAGS = 7 and 8, 528 at
+       LAGS = 9 and 10, 529 at LAGS = 11 and 12
    * - DONE, CLIP
      - the last result beat taken
      - 2
